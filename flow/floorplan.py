@@ -7,10 +7,10 @@ import os
 import re
 import sys
 
-# Outline: standard cells after scan insertion as measured at the floorplan,
-# with 15% more for the clock tree, repair and hold buffers
-MEASURED_CELL_AREA = 1644300.0
-GROWTH = 1.15
+# Outline: standard cells as routed on run signoff-1 (RTL 0c426e5), with 3%
+# more for the repair on calibrated wire estimates and the ECO
+MEASURED_CELL_AREA = 1797428.0
+GROWTH = 1.03
 CELL_AREA = MEASURED_CELL_AREA * GROWTH
 MACRO_AREA = 860643.0
 UTILIZATION = 0.53

@@ -25,7 +25,11 @@ add_pdn_connect -grid rails -layers {Metal1 TopMetal1} -max_columns 4
 define_pdn_grid -name spread -voltage_domains CORE
 add_pdn_stripe -grid spread -layer Metal5 -width 3.0 -pitch 37.8 -offset 7.56 -spacing 15.9 -starts_with GROUND
 add_pdn_stripe -grid spread -layer TopMetal1 -width 8.0 -pitch 50.0 -offset 12.5 -extend_to_boundary
-add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
+# The rail stack under each strap brings its own row of TopVia1 cuts to the
+# strap's centre line, so the strap's own cuts are two rows 1.68 um apart,
+# clear of it by 0.42 um. A third row in the middle merged with the stack's
+# cuts into 3.78 um bars on run signoff-1 (TV1.a, TV1.b).
+add_pdn_connect -grid spread -layers {Metal5 TopMetal1} -max_rows 2 -cut_pitch {0.84 1.68}
 
 # SRAM grids: Metal5 across the upright Metal4 supply pins. VDD! covers only
 # the lowest 38 um of a macro, so the pitch keeps two straps on it.

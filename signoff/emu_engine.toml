@@ -15,6 +15,12 @@ synth = "$work/results/ihp-sg13g2/emu_engine/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/emu_engine/$variant/$stage.odb"
 gds = "$work/results/ihp-sg13g2/emu_engine/$variant/6_final.gds"
 
+# The kit's extra rules are left out, as a release run leaves them out above
+# 10,000 cells. On run signoff-1 the four extra tables that finished in 90
+# minutes had no marker, and the main tables took 10 minutes each.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
