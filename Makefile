@@ -98,7 +98,7 @@ eco: gds
 signoff: gds
 	status=0; \
 	signoff run signoff/emu_engine.toml -D work=$(WORK_HOME) --out build/signoff/full || status=1; \
-	for check in layout-check chains skew holdbuf shift-ir scan-sim; do \
+	for check in layout-check chains skew holdbuf shift-ir scan-sim wells; do \
 	  $(MAKE) --no-print-directory $$check WORK_HOME=$(WORK_HOME) STAGE=6_final || status=1; \
 	done; \
 	exit $$status

@@ -9,7 +9,7 @@ SPEF ?= $(wildcard $(RESULTS)/$(STAGE).spef)
 NETLIST ?= $(RESULTS)/6_final.v
 CHAIN_DEFINITION = $(CHECKS_DIR)/scan_chains.txt
 
-.PHONY: skew holdbuf shift-ir layout-check chains scan-sim
+.PHONY: skew holdbuf shift-ir layout-check chains scan-sim wells
 
 skew:
 	$(PYTHON) flow/checks/skew.py $(CHECK_DB) $(if $(SPEF),--spef $(SPEF)) --work $(CHECKS_DIR)/skew
@@ -31,3 +31,7 @@ chains:
 
 scan-sim: chains
 	SCAN_OUT=$(CHECKS_DIR)/scan bash tests/scan/check.sh $(NETLIST) $(CHAIN_DEFINITION) $(CHECK_DB)
+
+# N-well rules with the SRAMs' own layout, which sign-off replaces by its black box
+wells:
+	$(PYTHON) flow/checks/wells.py $(RESULTS)/6_final.gds --work $(CHECKS_DIR)/wells
