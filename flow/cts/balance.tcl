@@ -43,6 +43,56 @@ proc ::clock_balance::sink_arrivals {clock} {
   return $found
 }
 
+# Mean insertion delay {slow fast} from the APB clock mux to the APB registers
+proc ::clock_balance::apb_subtree {apb_mux} {
+  set apb_sinks [dict values [sink_arrivals apb_pclk]]
+  set apb_mux_arrival [pin_arrival [$apb_mux findITerm A0] apb_pclk]
+  set apb_delay {}
+  foreach index {0 1} {
+    set times [lmap pair $apb_sinks { lindex $pair $index }]
+    lappend apb_delay [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lindex $apb_mux_arrival $index]}]
+  }
+  return $apb_delay
+}
+
+# Sinks of clk, with the APB registers as one sink at the clock mux's test
+# input, delayed by their subtree {slow fast}
+proc ::clock_balance::clk_sinks {apb_test_clock apb_delay} {
+  set sinks [sink_arrivals clk]
+  set apb_arrival [pin_arrival $apb_test_clock clk]
+  dict set sinks [$apb_test_clock getId] [lmap time $apb_arrival delay $apb_delay { expr {$time + $delay} }]
+  return $sinks
+}
+
+# Chains and numbering of an earlier session. A chain is a run of numbers in
+# which each buffer drives the next one's input.
+proc ::clock_balance::resume {} {
+  variable inserted
+  variable chains
+  set block [ord::get_db_block]
+  set indices {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_balance_(\d+)$} [$inst getName] -> index]} { lappend indices $index }
+  }
+  set chains {}
+  set first -1
+  set previous -1
+  foreach index [lsort -integer $indices] {
+    set joined 0
+    if {$index == $previous + 1} {
+      set output [[[$block findInst clock_balance_$previous] findITerm X] getNet]
+      set joined [expr {[[[$block findInst clock_balance_$index] findITerm A] getNet] eq $output}]
+    }
+    if {!$joined} {
+      if {$first >= 0} { lappend chains [list $first [expr {$previous - $first + 1}]] }
+      set first $index
+    }
+    set previous $index
+  }
+  if {$first >= 0} { lappend chains [list $first [expr {$previous - $first + 1}]] }
+  if {[llength $indices]} { set inserted [tcl::mathfunc::max {*}$indices] }
+}
+
 proc ::clock_balance::driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }

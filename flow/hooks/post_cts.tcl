@@ -20,13 +20,7 @@ if {$apb_mux eq "NULL" || ![info exists group0_gate]} {
 set apb_test_clock [$apb_mux findITerm A1]
 
 # Insertion delay from the APB clock mux to the APB registers, on apb_pclk
-set apb_sinks [dict values [clock_balance::sink_arrivals apb_pclk]]
-set apb_mux_arrival [clock_balance::pin_arrival [$apb_mux findITerm A0] apb_pclk]
-set apb_delay {}
-foreach index {0 1} {
-  set times [lmap pair $apb_sinks { lindex $pair $index }]
-  lappend apb_delay [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lindex $apb_mux_arrival $index]}]
-}
+set apb_delay [clock_balance::apb_subtree $apb_mux]
 puts [format "APB subtree from the mux: %.3f ns slow, %.3f ns fast" {*}$apb_delay]
 
 # The tree builder sees the APB registers behind the mux as sinks of clk too,
@@ -65,9 +59,7 @@ set step {0.12 0.055}
 foreach tolerance {0.15 0.1 0.08 0.08} corner {0 0 0 1} {
   estimate_parasitics -placement
   set step [clock_balance::measured_step clk $step]
-  set sinks [clock_balance::sink_arrivals clk]
-  set apb_arrival [clock_balance::pin_arrival $apb_test_clock clk]
-  dict set sinks [$apb_test_clock getId] [lmap time $apb_arrival delay $apb_delay { expr {$time + $delay} }]
+  set sinks [clock_balance::clk_sinks $apb_test_clock $apb_delay]
   lassign [clock_balance::span $sinks] earliest latest
   puts [format "clk sinks from %.3f to %.3f ns slow, %.3f to %.3f ns fast; chain buffer %.3f and %.3f ns" \
     [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1] {*}$step]
