@@ -15,27 +15,26 @@ Outline
 
 Utilization here is placed standard cells (no fill or decap) plus macros,
 over the core less the keep-out, and the target is 53%. The outline comes
-from the cell area measured on the RTL at 98e33f7: 1,644,300 um2 of
-standard cells once the floorplan step had removed the ABC buffers and
-swapped the flops for scan flops (runs ``synthesis_98e33f7.rst`` and
-``placement_98e33f7.rst``). The clock tree, repair and hold buffers are
-taken as 15% more, 1,890,945 um2. With 860,643 um2 of macros:
+from the standard-cell area of the first routed database, 1,797,428 um2 on
+run signoff-1 (RTL of 0c426e5), with 3% more for the repair that the
+calibrated wire estimates and the ECO add, 1,851,351 um2. With 860,643 um2
+of macros:
 
-* core less keep-out: (1,890,945 + 860,643) / 0.53 = 5,191,675 um2
-* core: 5,191,675 + 250 x 250 = 5,254,175 um2
-* die height H from (1.4 H - 30)(H - 30) = 5,254,175 with a 15 um margin:
-  1,963 um, rounded up to 1,965 um; width 1.4 H = 2,751 um
+* core less keep-out: (1,851,351 + 860,643) / 0.53 = 5,116,970 um2
+* core: 5,116,970 + 250 x 250 = 5,179,470 um2
+* die height H from (1.4 H - 30)(H - 30) = 5,179,470 with a 15 um margin:
+  1,949 um, rounded up to 1,950 um; width 1.4 H = 2,730 um
 
-The core is snapped to the site grid, (15.36, 15.12) to (2,736.00,
-1,946.70), 5,255,134 um2. At the first placement the cells took 50.7% of
-the core less the keep-out, before the tree. Sign-off's own figure counts
-the whole core and reads about 0.6 points lower.
+The core is snapped to the site grid, (15.36, 15.12) to (2,714.88,
+1,931.58), 5,173,522 um2. The cell area of signoff-1 alone would fill 52.0%
+of the core less the keep-out. The earlier outline, 2,751 x 1,965 um, came
+from the area at the floorplan of 98e33f7 plus 15% and gave 51.19% on
+signoff-1. Sign-off's own figure counts the whole core and reads about 0.6
+points lower.
 
 Because the outline is sized for the finished block, ``flow/check_floorplan.py``
 judges utilization only on a database with a clock tree. On a placed
-database, as in CI, it prints the figure as a note. At the tree of the RTL
-at 1ea1afa the cells took 52.48% (build of the current HEAD at that time,
-``4_cts.odb``).
+database, as in CI, it prints the figure as a note.
 
 The plan expected 600,000 um2 of cells and a die near 2,030 x 1,450 um. The
 active-set unit alone now takes 916,091 um2 of synthesized cells, so the
@@ -47,14 +46,15 @@ Keep-out
 --------
 
 The keep-out is a 250 um square centred at 40% of the die width and 35% of
-its height, (975.4, 562.75) to (1,225.4, 812.75) on this die. It holds a hard
+its height, (967.0, 557.5) to (1,217.0, 807.5) on this die. It holds a hard
 placement blockage, routing obstructions on Metal1 to Metal5, and no rows,
 so no rail and no Metal5 strap crosses it. The TopMetal1 straps pass over
 it. Every obstruction covers exactly the square. On this outline with 8 um
-TopMetal1 straps no via of a strap that stops at the edge reaches inside; a
-trial outline of 2,688 x 1,920 um with 16 um straps did put TopVia1 cuts
-there, and the 2 um wider Metal5 obstruction that cured it in a grid run has
-not yet been through placement, so it is not in the flow.
+TopMetal1 straps no via of a strap that stops at the edge reaches inside
+(``flow/check_floorplan.py`` on the floorplan of the 2,730 x 1,950 um
+outline). A trial outline of 2,688 x 1,920 um with 16 um straps did put
+TopVia1 cuts there, so the check must run again whenever the outline or the
+grid changes.
 
 Macros
 ------

@@ -8,6 +8,7 @@ namespace eval ::clock_balance {
   variable corners {slow fast}
   variable inserted 0
   variable chains {}
+  variable chain_extra {0 0}
 }
 
 proc ::clock_balance::pair {corner_times} {
@@ -141,12 +142,13 @@ proc ::clock_balance::latest {net sinks} {
 # the target at one corner (0 slow, 1 fast), without passing the ceiling at the
 # other; none when it is within tolerance
 proc ::clock_balance::count {latest added target step tolerance corner ceiling} {
+  variable chain_extra
   set other [expr {1 - $corner}]
   set gap [expr {[lindex $target $corner] - [lindex $latest $corner] - [lindex $added $corner]}]
   if {$gap <= $tolerance} { return 0 }
-  set count [expr {int(($gap - $tolerance / 2) / [lindex $step $corner] + 0.5)}]
+  set count [expr {int(($gap - $tolerance / 2 - [lindex $chain_extra $corner]) / [lindex $step $corner] + 0.5)}]
   set room [expr {$ceiling - [lindex $latest $other] - [lindex $added $other]}]
-  while {$count > 0 && $count * [lindex $step $other] > $room} { incr count -1 }
+  while {$count > 0 && $count * [lindex $step $other] + [lindex $chain_extra $other] > $room} { incr count -1 }
   return $count
 }
 

@@ -23,12 +23,12 @@ clock_balance::resume
 
 estimate_parasitics -global_routing
 set apb_delay [clock_balance::apb_subtree $apb_mux]
-# A chain's delay is counted in its small buffers, but its last stage adds
-# more, so on the global routes of signoff-1 the first pass overshot its
-# target by 0.24 ns. The first pass aims 0.3 ns short, and the later ones
-# top up to the target.
+# On the global routes of signoff-1 a new chain came out 0.24 to 0.28 ns
+# slower than its buffers' delay at the slow corner, and within 0.01 ns at
+# the fast corner, so the count allows for that once a chain.
+set ::clock_balance::chain_extra {0.25 0.0}
 set step {0.11 0.05}
-foreach tolerance {0.1 0.1 0.08 0.08} corner {0 0 0 1} short {0.3 0 0 0} {
+foreach tolerance {0.1 0.08 0.08} corner {0 0 1} {
   set step [clock_balance::measured_step clk $step]
   set sinks [clock_balance::clk_sinks $apb_test_clock $apb_delay]
   lassign [clock_balance::span $sinks] earliest latest
@@ -37,8 +37,7 @@ foreach tolerance {0.1 0.1 0.08 0.08} corner {0 0 0 1} short {0.3 0 0 0} {
   global_route -start_incremental
   if {$corner == 0} {
     if {![info exists balance_target]} { set balance_target $latest }
-    set target [lmap time $balance_target { expr {$time - $short} }]
-    clock_balance::pass $clock_root $sinks $target $tolerance $step 0 1e9
+    clock_balance::pass $clock_root $sinks $balance_target $tolerance $step 0 1e9
   } else {
     clock_balance::pass $clock_root $sinks $latest $tolerance $step 1 [expr {[lindex $balance_target 0] + 0.1}]
   }
