@@ -68,6 +68,8 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/hooks/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -77,7 +77,12 @@ lassign [clock_balance::span [clock_balance::sink_arrivals clk]] earliest latest
 puts [format "clk after balancing: %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
   [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 
-# Repair in the flow's constraints
+# Repair in the flow's constraints. The group gates' enables run from the
+# phase decode beside the south pins to gates placed among their groups, up
+# to 1.6 mm away; on 9f9f149 one such net left the tree at 5.4 ns of slew
+# and 1.7 ns of setup miss, which repair_timing alone did not mend and
+# repair_design did.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 

@@ -55,6 +55,7 @@ puts [format "clk after balancing on global routes: %.3f to %.3f ns slow, %.3f t
 # placement estimate clears, and repair_timing otherwise stops (EST-0104).
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+repair_design_helper
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
