@@ -32,8 +32,11 @@ add_pdn_stripe -grid spread -layer TopMetal1 -width 8.0 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1} -max_rows 2 -cut_pitch {0.84 1.68}
 
 # SRAM grids: Metal5 across the upright Metal4 supply pins. VDD! covers only
-# the lowest 38 um of a macro, so the pitch keeps two straps on it.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2.0 2.0} -voltage_domains CORE -grid_over_boundary
+# the lowest 38 um of a macro, so the pitch keeps two straps on it. The halo
+# is 1 um above and below, because pdngen drops a rail stack whose enclosure
+# reaches into the halo. Under 2 um the rail beside the upper bank row kept
+# stacks at only 10 of its 30 VDD straps, the worst point of the shift drop.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2.0 1.0} -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

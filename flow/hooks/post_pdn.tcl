@@ -7,6 +7,7 @@ set tech [ord::get_db_tech]
 set top_layer [$tech findLayer TopMetal1]
 set dbu [$tech getDbUnitsPerMicron]
 set tap_length [expr {round(10.0 * $dbu)}]
+set tap_width [expr {round(24.0 * $dbu)}]
 set die [$block getDieArea]
 set taps {
   north {VDD VSS VDD VSS VDD}
@@ -51,6 +52,15 @@ foreach {edge nets} $taps {
       $bterm setSpecial
     }
     lassign $best distance x0 x1
+
+    # A tap brings about a fifth of its net's current into one strap, so that
+    # strap is widened to 24 um over the full height with plain TopMetal1. This
+    # leaves 9 um to the straps of the other net and stays under the 30 um slit
+    # width.
+    set centre [expr {($x0 + $x1) / 2}]
+    set x0 [expr {$centre - $tap_width / 2}]
+    set x1 [expr {$centre + $tap_width / 2}]
+    odb::dbSBox_create [lindex [$net getSWires] 0] $top_layer $x0 [$die yMin] $x1 [$die yMax] STRIPE
     if {$edge eq "north"} {
       set y0 [expr {[$die yMax] - $tap_length}]
       set y1 [$die yMax]
