@@ -135,6 +135,8 @@ Metal5, SRAM  horizontal       2.0 um   15 um     crosses each macro's Metal4
                                                   supply pins
 TopMetal1     vertical         8.0 um   50 um     main straps, to the die edge,
                                                   over the keep-out too
+TopMetal1     vertical         24 um    at taps   the strap of each tap, widened
+                                                  over the full height
 ============  ===============  =======  ========  =================================
 
 Pitches are per net, and the two nets alternate, so a strap of the other
@@ -143,14 +145,25 @@ at most four columns, which leave most of the Metal2 to Metal4 tracks
 beside a strap free. Each Metal5 strap lies centred on a rail of its own
 net (VSS rails are 7.56 um apart starting at the core edge, VDD rails half
 a row higher), so it never covers the stack of a rail of the other net.
+Each Metal5 strap meets the TopMetal1 straps through two rows of TopVia1
+cuts 1.68 um apart, because the rail stack under the strap puts its own row
+of cuts on the strap's centre line. With three rows at the default pitch the
+middle row merged with the stack's cuts into 3.78 um bars, which broke the
+cut size and spacing rules (TV1.a, TV1.b) 4,534 times on run signoff-1.
 VDD! covers only the lowest 38 um of an SRAM, and the 15 um pitch keeps at
-least two macro straps on it. The Metal5 straps are a grid of their own in
+least two macro straps on it. The SRAM grid keeps 1 um clear of a macro's
+top and bottom edges. pdngen drops every rail stack whose enclosure reaches
+into that halo, and with 2 um the rail under the upper bank row kept stacks
+at only 10 of its 30 VDD straps. The Metal5 straps are a grid of their own in
 ``pdn.tcl``, because ``pdngen`` takes a Metal5 strap in the rails' grid for
 a layer that the rails must reach and stops (run ``grid_trials.rst``).
 
 The block has no ring and nothing above TopMetal1. Each net meets the
 chip's TopMetal2 straps at five taps, which are the block's supply pins:
-10 um of the TopMetal1 strap nearest each point, at the die edge.
+10 um of the TopMetal1 strap nearest each point, at the die edge. A tap
+feeds about a fifth of its net's current into that one strap, so the strap
+is 24 um wide from edge to edge, which leaves 9 um to the straps of the
+other net.
 
 =====  ===============================  ===============================
 edge   VDD                              VSS
@@ -159,5 +172,8 @@ north  10%, 50% and 90% of the width    30% and 70%
 south  30% and 70%                      10%, 50% and 90%
 =====  ===============================  ===============================
 
-The static drop of this grid under either workload has not been computed
-yet.
+With the grid rebuilt on the routed database of run signoff-1, the static
+drop in scan shift fell from 2.59% (VDD) and 1.67% (VSS) to 1.01% and
+1.29%, and the unmixing drop that sign-off reads from 1.36% and 0.66% to
+0.45% and 0.47%. The routed figures of the current grid are in the run
+records.

@@ -8,7 +8,6 @@ namespace eval ::clock_balance {
   variable corners {slow fast}
   variable inserted 0
   variable chains {}
-  variable chain_extra {0 0}
 }
 
 proc ::clock_balance::pair {corner_times} {
@@ -65,35 +64,6 @@ proc ::clock_balance::clk_sinks {apb_test_clock apb_delay} {
   return $sinks
 }
 
-# Chains and numbering of an earlier session. A chain is a run of numbers in
-# which each buffer drives the next one's input.
-proc ::clock_balance::resume {} {
-  variable inserted
-  variable chains
-  set block [ord::get_db_block]
-  set indices {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^clock_balance_(\d+)$} [$inst getName] -> index]} { lappend indices $index }
-  }
-  set chains {}
-  set first -1
-  set previous -1
-  foreach index [lsort -integer $indices] {
-    set joined 0
-    if {$index == $previous + 1} {
-      set output [[[$block findInst clock_balance_$previous] findITerm X] getNet]
-      set joined [expr {[[[$block findInst clock_balance_$index] findITerm A] getNet] eq $output}]
-    }
-    if {!$joined} {
-      if {$first >= 0} { lappend chains [list $first [expr {$previous - $first + 1}]] }
-      set first $index
-    }
-    set previous $index
-  }
-  if {$first >= 0} { lappend chains [list $first [expr {$previous - $first + 1}]] }
-  if {[llength $indices]} { set inserted [tcl::mathfunc::max {*}$indices] }
-}
-
 proc ::clock_balance::driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -142,13 +112,12 @@ proc ::clock_balance::latest {net sinks} {
 # the target at one corner (0 slow, 1 fast), without passing the ceiling at the
 # other; none when it is within tolerance
 proc ::clock_balance::count {latest added target step tolerance corner ceiling} {
-  variable chain_extra
   set other [expr {1 - $corner}]
   set gap [expr {[lindex $target $corner] - [lindex $latest $corner] - [lindex $added $corner]}]
   if {$gap <= $tolerance} { return 0 }
-  set count [expr {int(($gap - $tolerance / 2 - [lindex $chain_extra $corner]) / [lindex $step $corner] + 0.5)}]
+  set count [expr {int(($gap - $tolerance / 2) / [lindex $step $corner] + 0.5)}]
   set room [expr {$ceiling - [lindex $latest $other] - [lindex $added $other]}]
-  while {$count > 0 && $count * [lindex $step $other] + [lindex $chain_extra $other] > $room} { incr count -1 }
+  while {$count > 0 && $count * [lindex $step $other] > $room} { incr count -1 }
   return $count
 }
 
