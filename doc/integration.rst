@@ -14,8 +14,18 @@ Hand-off views
 --------------
 
 The flow runs under ``make`` from the repository root, and its results land
-in ``build/flow/results/ihp-sg13g2/emu_engine/base/``. No routed run has been
-made yet, so none of the views below exists today.
+in ``build/flow/results/ihp-sg13g2/emu_engine/VARIANT/``. The views for the
+chip come from the final routed database of one variant and are gathered in
+``build/views/VARIANT/`` by::
+
+    make -j4 views NUM_CORES=1                    # base variant
+    make -j4 views NUM_CORES=1 FLOW_VARIANT=eco   # ECO database, handed off once it exists
+
+The LEF abstract and each timing model are written by an OpenROAD session of
+their own on one thread, so four jobs run side by side. The target fails when
+the variant has no routed database, when a SPEF leaves a loaded net without
+parasitics, and when any view is missing or empty at the end. It was tested
+on the routed database of run signoff-1.
 
 .. list-table::
    :header-rows: 1
@@ -26,33 +36,37 @@ made yet, so none of the views below exists today.
      - built by
      - state
    * - GDS
-     - ``6_final.gds``
-     - ``make gds``
-     - after the routed run
+     - ``build/views/VARIANT/emu_engine.gds``
+     - ``make views``
+     - copy of the flow's ``6_final.gds``, SRAM layouts merged
    * - scan-inserted netlist
-     - ``6_final.v``
-     - ``make gds``
-     - after the routed run
+     - ``build/views/VARIANT/emu_engine.v``
+     - ``make views``
+     - copy of the flow's ``6_final.v``, without the fill cells
    * - scan chain definition
      - ``WORK_HOME/checks/base/6_final/scan_chains.txt``
      - ``make chains STAGE=6_final``
      - written from the final database and traced through the final netlist
-   * - SPEF
-     - ``6_final.spef``
-     - ``make gds``
-     - after the routed run
+   * - SPEF, slow, fast and typical
+     - ``build/views/VARIANT/emu_engine_slow_1p08V_125C.spef``,
+       ``emu_engine_fast_1p32V_m40C.spef``, ``emu_engine_typ_1p20V_25C.spef``
+     - ``make views``
+     - from the flow's extraction, see below
    * - LEF abstract
-     -
-     - no target yet
-     - not available
-   * - Liberty, slow (1.08 V, 125 C) and fast corners
-     -
-     - no target yet
-     - not available
+     - ``build/views/VARIANT/emu_engine.lef``
+     - ``make views``
+     - pins, supply taps and whole-block obstructions
+   * - Liberty, slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical
+       (1.20 V, 25 C)
+     - ``build/views/VARIANT/emu_engine_slow_1p08V_125C.lib``,
+       ``emu_engine_fast_1p32V_m40C.lib``, ``emu_engine_typ_1p20V_25C.lib``
+     - ``make views``
+     - ``func`` mode only, see below
    * - SDC for ``func``, ``shift`` and ``capture``
-     - ``flow/constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
-     - source files
-     - in the repository
+     - ``build/views/VARIANT/constraints/``
+     - ``make views``
+     - copies of ``flow/constraints/func.sdc``, ``shift.sdc``,
+       ``capture.sdc`` and the files that they source
    * - timing reports per mode and corner
      - ``build/signoff/emu_engine/``
      - ``signoff run signoff/emu_engine.toml``
@@ -73,6 +87,35 @@ made yet, so none of the views below exists today.
 The chain definition lists, for every chain, its cells in order from
 ``scan_in[c]`` to ``scan_out[c]`` and the group of its first and last flop,
 as described in Scan.
+
+The PDK's extraction rules hold one nominal corner. The flow's final report
+extracts the routed database with them into ``6_final.spef``, and the typical
+SPEF is that file. The slow and fast SPEF are the same file with the
+capacitance scaled by 1.12 and 0.88 in the ``*C_UNIT`` header line, which is
+how sign-off derives its own corners from the same rules. On run signoff-1
+the views' slow and fast SPEF differed from sign-off's only in the date line
+and in the way the names are written, because sign-off drops the escape
+before each ``/`` inside a name and uses ``|`` as the hierarchy divider. We
+hand off the flow's extraction, since its names are exactly those of the
+routed database and ``emu_engine.v``.
+
+The timing models are written by ``write_timing_model`` from the func
+constraints, with clocks propagated and the corner's Liberty and SPEF, one
+corner in each session. With several corners loaded the fast model would take
+the slow corner's clock-to-output. The constraints drive every input from an
+``sg13g2_buf_4``, which ``write_timing_model`` would fold into each input arc,
+so ``flow/constraints/environment.tcl`` leaves the driving cell out when the
+session sets ``::timing_model``. The chip then times its own drivers into the
+pins. The scan and test ports are held by case analysis in ``func`` and carry
+no arcs in the models, and the clock pins carry their tree latency as
+``min_clock_tree_path`` and ``max_clock_tree_path``. Note that the fast model
+reads the SRAMs' fast view, which the PDK gives at -55 C.
+
+The SDC files are those that sign-off reads. They source their clock and port
+parts from ``flow/constraints/`` and the port-budget procedures from
+``/opt/signoff/sdc.tcl``, which put each budget at the mean clock arrival of
+the routed tree. They are therefore read from the repository root on the
+routed database, with ``::clock_tree_built`` set.
 
 Pins
 ----
@@ -225,12 +268,17 @@ is given in Scan, section Test procedure.
 Not yet available
 -----------------
 
-- Every view that comes from the routed database: GDS, scan-inserted
-  netlist, SPEF, timing reports per mode and the IR reports. No routed run
-  has been made.
-- The LEF abstract, the Liberty views per corner and the pin order and
-  keep-out view, which have no ``make`` target yet.
-- The SDC files for the three modes.
+- Timing reports per mode and the IR reports as views. They stay in the
+  sign-off and check folders of the table above, and ``make views`` does not
+  copy them.
+- Timing models of the ``shift`` and ``capture`` modes.
+- An SDC that stands alone, with the port budgets resolved to their reference
+  pins, for a chip flow without the sign-off tool's procedures.
+- An abstract that leaves the keep-out open. ``write_abstract_lef
+  -bloat_occupied_layers`` obstructs Metal1 to TopMetal1 over the whole
+  outline, the keep-out included, so in this view the chip's router sees no
+  way down to the monitor between the block's TopMetal1 straps.
+- The pin order and keep-out view, which has no ``make`` target yet.
 - A fixed outline. The first synthesis gave 1,479,090 um2 of standard cells
   against the 600,000 um2 on which the present outline rests (Engine
   specification, section Units), so the die and every coordinate above will

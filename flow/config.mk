@@ -27,6 +27,8 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+# Typical is read only for the hand-off timing model (make views).
+export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 # Synthesis maps against the slow corner, where the period is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
