@@ -78,28 +78,33 @@ timing:
 	done
 	cat $(WORK_HOME)/timing/$(FLOW_VARIANT)/$(STAGE)_*.summary
 
-# ECO on the routed database, as a variant of its own: repair with the
-# extracted parasitics, route the changed nets, then the flow's report and GDS
+# ECO on the routed database, as a variant of its own: sign-off's parasitics
+# of the routed base, repair against them, route the changed nets, then the
+# flow's report and GDS
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/emu_engine/eco
+ECO_PARASITICS = build/signoff/eco_parasitics
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 .PHONY: eco
 eco: gds
+	signoff run signoff/emu_engine.toml --only parasitics -D work=$(WORK_HOME) --out $(ECO_PARASITICS)
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_ODB=$(RESULTS)/6_final.odb \
+	  ECO_SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  ECO_FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ORFS_ECO) do-6_report do-gds
 
 # Whole sign-off from a clean checkout: the flow to GDS, the sign-off
 # command, then the project's own layout, skew, hold-buffer, IR and scan checks.
 # Every step runs even after a failure, and the target fails if any did.
 .PHONY: signoff
-signoff: gds
+signoff: eco
 	status=0; \
-	signoff run signoff/emu_engine.toml -D work=$(WORK_HOME) --out build/signoff/full || status=1; \
+	signoff run signoff/emu_engine.toml -D work=$(WORK_HOME) -D variant=eco --record --out build/signoff/full || status=1; \
 	for check in layout-check chains skew holdbuf shift-ir scan-sim wells; do \
-	  $(MAKE) --no-print-directory $$check WORK_HOME=$(WORK_HOME) STAGE=6_final || status=1; \
+	  $(MAKE) --no-print-directory $$check WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final || status=1; \
 	done; \
 	exit $$status
 

@@ -1,5 +1,5 @@
-# ECO on the routed database: slew, capacitance, setup and hold repair with
-# extracted parasitics, then incremental routing of the nets that changed
+# ECO on the routed database: repair against sign-off's extracted corners,
+# then incremental routing of the nets that changed
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -7,22 +7,85 @@ read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
 
-# The flow extracts one RC corner, so both timing corners read the same file.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# Names as sign-off reads them
+# The tree builder escapes the slashes in the names of buffers and nets that
+# it makes under a kept module, while sign-off's extraction writes them plain.
+# Without the rename those clock nets get no parasitics.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+    incr renamed
+  }
 }
+puts "eco: $renamed names made plain"
+
+# Sign-off's parasitics, one file for each corner
+proc read_signoff_parasitics {corner file} {
+  if {![file exists $file]} {
+    error "no sign-off parasitics for the $corner corner at $file"
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  read_spef -corner $corner $file
+  sta::set_path_divider /
+}
+read_signoff_parasitics slow $::env(ECO_SLOW_SPEF)
+read_signoff_parasitics fast $::env(ECO_FAST_SPEF)
+
+# Every loaded net must carry them. Drivers without a load have no wire, so
+# only those with a load count as misses.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "the parasitic annotation report could not be read"
+}
+set loaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+  set driver [get_pins -quiet $pin]
+  if {$driver eq ""} { set driver [get_ports -quiet $pin] }
+  if {$driver eq ""} { error "the unannotated driver $pin is not in the design" }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    incr loaded
+  }
+}
+puts "eco: $unannotated drivers without parasitics, $loaded of them loaded; $partial partly annotated"
+if {$loaded > 0 || $partial > 0} {
+  error "sign-off's parasitics miss nets of this database"
+}
+
+# Wire estimate for the nets that the repair changes
+# A changed net loses its extracted parasitics and is estimated from its
+# Steiner tree. On the routed database of run signoff-1 the estimate of long
+# nets was 1.45 to 1.5 times short of sign-off's slow corner, so the estimate
+# is scaled by 1.5 there. The fast corner only times hold, where a short
+# estimate is the safe side, so it keeps 0.88 of the estimate; at 1.18 a trial
+# on signoff-1 left SRAM address pins 0.125 ns short of hold in sign-off.
+set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [read $handle]
+close $handle
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> resistance capacitance]} {
+  error "no signal wire values in the platform's setRC.tcl"
+}
+foreach {corner scale} {slow 1.5 fast 0.88} {
+  set_wire_rc -corner $corner -signal -resistance [expr {$resistance * 1.3}] -capacitance [expr {$capacitance * $scale}]
+}
+est::set_parasitics_src placement
+
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_check_types -max_slew -max_capacitance -violators -format end
 
-# Pins and places of every net before the edits
-set block [ord::get_db_block]
+# Pins, masters and places of every net before the repair
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
 }
@@ -31,16 +94,164 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_signature $net]
 }
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Repairs
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# Test-mode hold
+# The flow's constraints keep the APB registers on apb_pclk, so their hold
+# paths from group 0 exist only in shift and capture. Each mode is timed with
+# its own constraints in a session of its own, as after the tree, here on a
+# copy of the routed database with sign-off's parasitics.
+set hold_copy $::env(RESULTS_DIR)/6_eco_test_hold.odb
+write_db $hold_copy
+set hold_margin 0.05
+set sessions {}
+foreach mode {capture shift} {
+  foreach corner {slow fast} {
+    set report $::env(RESULTS_DIR)/6_eco_hold_${mode}_$corner.rpt
+    set spef $::env(ECO_[string toupper $corner]_SPEF)
+    file delete $report
+    lappend sessions [list $report "env ODB=$hold_copy MODE=$mode CORNER=$corner SPEF=$spef\
+      LIB_FILES='$::env([string toupper $corner]_LIB_FILES)' SDC_DIR=[file dirname $::env(FLOW_SDC)]\
+      MARGIN=$hold_margin OUT=$report openroad -exit -no_init -threads 1 -no_splash\
+      [file join [file dirname [file normalize [info script]]] .. cts test_hold.tcl]\
+      > $::env(LOG_DIR)/6_eco_hold_${mode}_$corner.log 2>&1"]
+  }
+}
+exec bash -c "[join [lmap session $sessions { lindex $session 1 }] { & }] & wait"
+
+set hold_slack {}
+foreach session $sessions {
+  set report [lindex $session 0]
+  set log $::env(LOG_DIR)/[file rootname [file tail $report]].log
+  if {![file exists $report] || ![catch {exec grep -q "^Error" $log}]} {
+    error "the test-mode session for $report failed, see $log"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin cell slack]} continue
+    if {$cell in {in out}} {
+      error "test-mode hold miss at port $pin, which the ECO does not repair"
+    }
+    if {![dict exists $hold_slack $pin] || $slack < [dict get $hold_slack $pin]} {
+      dict set hold_slack $pin $slack
+    }
+  }
+}
+file delete $hold_copy
+set delay_cells 0
+dict for {pin slack} $hold_slack {
+  set count [expr {int(ceil(($hold_margin - $slack) / 0.1))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name eco_test_hold -net_name eco_test_hold_net
+    incr delay_cells
+  }
+}
+puts "eco: test-mode hold, [dict size $hold_slack] pins under $hold_margin ns, $delay_cells delay cells"
+
+# Slew and capacitance
+repair_design -slew_margin 20 -cap_margin 20
+
+# Nets that repair_design leaves over the limits
+# Its Steiner estimate misses long detours (u_aset/g_mac[6].u_mac/shifted[16]
+# carries 0.25 pF of extracted wire across a 307 um bounding box), so such a
+# net keeps its extracted wire and its miss. A strong buffer right after the
+# driver takes the whole wire instead.
+tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators -format end}
+set long_nets {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "slew or capacitance miss at port $name, which the ECO does not repair"
+  }
+  dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+foreach name [dict keys $long_nets] {
+  insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -buffer_name eco_drive -net_name eco_drive_net
+}
+puts "eco: [dict size $long_nets] nets buffered at the driver"
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# Setup
+# A second pass picks up endpoints on which the first one gave up.
+set setup_margin 0.1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+report_worst_slack -max
+
+# Rebuffer chains
+# repair_timing can string long chains of rebuffer cells on a side path and
+# still miss on it. Chains longer than four are taken out, and setup is
+# repaired again without new buffers.
+proc rebuffer_driver {inst} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} { return "" }
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} continue
+  set chain [list $inst]
+  while {[set driver [rebuffer_driver [lindex $chain end]]] ne "" && [llength $chain] < 1000} {
+    lappend chain $driver
+  }
+  if {[llength $chain] > 4} {
+    foreach member $chain { dict set chained [$member getName] 1 }
+  }
+}
+set names [dict keys $chained]
+puts "eco: [llength $names] rebuffer cells in chains longer than four"
+if {[llength $names]} {
+  remove_buffers {*}$names
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+  report_worst_slack -max
+}
+
+# Hold, without giving up the setup margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Slew and capacitance of the cells that the timing repair added
+repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# Only new and resized cells move
+proc hold_unchanged_cells {block masters} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  return $held
+}
+proc release_cells {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+set held [hold_unchanged_cells $block $masters]
 detailed_placement
+release_cells $held
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again
@@ -56,15 +267,48 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "eco: $changed nets to route again"
-
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# Detailed routing of the changed nets
+# On a routed block the router can stop with DRT-1231 on a pin of a net that
+# was not touched. That net loses its wire too, and the router runs again.
+proc route_changed_nets {block} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set failed [catch {
+      tee -variable ::route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -or_seed $::env(OR_SEED) -verbose 1]
+    } message]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} { error "DRT-1231 on $pin, whose instance is not found" }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
+      }
+    }
+  }
+  error "detailed routing still stops after $attempt attempts"
+}
+route_changed_nets $block
 
 # Rerouted long nets can break antenna rules again; eco-1 left 29 such nets.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "eco: antenna round $round, $violations violations"
+  if {$violations == 0} break
+  set held [hold_unchanged_cells $block $masters]
+  repair_antennas -ratio_margin 10
+  release_cells $held
+  route_changed_nets $block
 }
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt]
+puts "eco: $violations antenna violations after the last round"
 
 # Fill and supplies again, then the stage's database for the flow's report and GDS steps
 filler_placement $::env(FILL_CELLS)
@@ -72,5 +316,3 @@ global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-report_worst_slack -max
-report_worst_slack -min
