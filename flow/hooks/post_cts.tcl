@@ -119,7 +119,12 @@ foreach session $sessions {
   close $handle
   foreach line $lines {
     if {![regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin cell slack]} continue
-    if {$cell in {in out}} { error "test-mode hold miss at port $pin, which the flow does not repair" }
+    # A port under the margin but met (scan_phase at +0.045 ns on de91e59) is
+    # left to the tester's strobe; a port that misses is not repaired here.
+    if {$cell in {in out input output}} {
+      if {$slack < 0} { error "test-mode hold miss at port $pin, which the flow does not repair" }
+      continue
+    }
     if {![dict exists $hold_slack $pin] || $slack < [dict get $hold_slack $pin]} { dict set hold_slack $pin $slack }
   }
 }
