@@ -204,15 +204,37 @@ Second review of the plan
      - Bench run ``loaded`` with the ``stress`` case.
    * - R3-2
      - The phase counter is balanced with the leaves of the tree while the
-       group gates sit at its root, so in the test modes its enable reaches
-       group gate 2 with 3.5 ns less than a cycle.
+       group gates sit at its root, so its enable reaches a group gate with
+       3.5 ns less than a cycle. The decode sits beside the south pins and
+       gate 2 among its group up to 1.6 mm away, and that net left the tree
+       of 9f9f149 at 5.4 ns of slew and 1.7 ns short.
      - moderate
-     - Open: clock the phase counter with the gates or move the decode into
-       a register beside them.
-     - Run signoff-1 (test-mode setup -0.463 ns after the tree).
+     - The tree step runs repair_design ahead of repair_timing, which
+       buffers the enable nets (commit 9626dc2).
+     - Run signoff-1 (test-mode setup -0.463 ns after the tree); trial
+       session on the tree of 9f9f149 (+1.20 ns after repair_design).
    * - R3-3
      - The tree is balanced on the placement estimate, so the routed clock
        wires spread ``clk`` by 0.953 ns against 0.6 ns.
      - serious
      - Open: balance again on global-route or extracted parasitics.
      - ``make skew`` on run signoff-1.
+   * - R3-4
+     - The flow repaired to wire estimates that read long nets 1.16 to 1.20
+       times short of the extraction, and sign-off's slow corner adds 12%,
+       so clock-gate enables of the W register file left detailed routing
+       with 2.6 ns slews and setup 1.45 ns short.
+     - serious
+     - Placement and global-route estimates raise the signal layers'
+       capacitance 1.3 times, and the ECO repairs against sign-off's own
+       parasitics.
+     - Net-by-net comparison on the routed database of signoff-1; ECO trial
+       on that database (setup -0.005 ns).
+   * - R3-5
+     - Where the Metal5 straps crossed TopMetal1, the rail stack's row of
+       TopVia1 cuts merged with the strap's own middle row into 3.78 um
+       bars, which breaks the cut size and spacing rules.
+     - serious
+     - The strap's own cuts are two rows 1.68 um apart, clear of the stack.
+     - Sign-off DRC on signoff-1 (4,534 markers); cut check on the rebuilt
+       grid (none).
