@@ -79,6 +79,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hooks/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export OR_SEED = 42
 export SKIP_REPORT_METRICS = 1

@@ -146,6 +146,16 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Rebuffer chains longer than four go, and setup and hold are repaired again
+# without new rebuffering.
+source [file join [file dirname [file normalize [info script]]] rebuffer_chains.tcl]
+if {[rebuffer_chains::remove $block 4]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
