@@ -30,14 +30,39 @@ namespace eval rebuffer_chains {
     return [dict keys $chained]
   }
 
-  # Takes the chains out; remove_buffers with no names would strip every
-  # buffer, the clock tree too, so it runs only with a list.
+  # Takes one buffer out by odb: its loads move to its input net. A buffer
+  # that drives a port stays.
+  proc bypass {inst} {
+    set input_pin [$inst findITerm A]
+    set output_pin [$inst findITerm X]
+    if {$input_pin eq "NULL" || $output_pin eq "NULL"} { return 0 }
+    set input [$input_pin getNet]
+    set output [$output_pin getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {$iterm ne $output_pin} { lappend loads $iterm }
+    }
+    $input_pin disconnect
+    $output_pin disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return 1
+  }
+
+  # Takes the chains out. The resizer's remove_buffers kept 289 of the 299
+  # chained cells of 8850f6d, so the cells are bypassed by odb.
   proc remove {block min_length} {
     set names [members $block $min_length]
-    puts "rebuffer chains: [llength $names] cells in chains longer than $min_length"
-    if {[llength $names]} {
-      remove_buffers {*}$names
+    set removed 0
+    foreach name $names {
+      incr removed [bypass [$block findInst $name]]
     }
-    return [llength $names]
+    puts "rebuffer chains: $removed of [llength $names] cells in chains longer than $min_length taken out"
+    return $removed
   }
 }
