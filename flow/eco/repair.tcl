@@ -191,33 +191,10 @@ report_worst_slack -max
 
 # Rebuffer chains
 # repair_timing can string long chains of rebuffer cells on a side path and
-# still miss on it. Chains longer than four are taken out, and setup is
-# repaired again without new buffers.
-proc rebuffer_driver {inst} {
-  set input [[$inst findITerm A] getNet]
-  if {$input eq "NULL"} { return "" }
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} continue
-  set chain [list $inst]
-  while {[set driver [rebuffer_driver [lindex $chain end]]] ne "" && [llength $chain] < 1000} {
-    lappend chain $driver
-  }
-  if {[llength $chain] > 4} {
-    foreach member $chain { dict set chained [$member getName] 1 }
-  }
-}
-set names [dict keys $chained]
-puts "eco: [llength $names] rebuffer cells in chains longer than four"
-if {[llength $names]} {
-  remove_buffers {*}$names
+# still miss on it. Chains longer than four are taken out (by odb, as after
+# the tree and global route), and setup is repaired again without new buffers.
+source [file join [file dirname [file normalize [info script]]] .. hooks rebuffer_chains.tcl]
+if {[rebuffer_chains::remove $block 4]} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
   report_worst_slack -max
 }
