@@ -183,6 +183,13 @@ puts "eco: [dict size $long_nets] nets buffered at the driver"
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # Setup
+# The cells added above change nets that the incremental global route has
+# not routed yet; on the routed database of 8850f6d repair_timing then
+# stopped at once with GRT-0703 (no segment connects to the pin position).
+# The incremental route is closed and opened again, so that those nets are
+# routed before the repair reads them.
+global_route -end_incremental
+global_route -start_incremental
 # A second pass picks up endpoints on which the first one gave up.
 set setup_margin 0.1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
