@@ -101,7 +101,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 # Test-mode hold
 # The flow's constraints keep the APB registers on apb_pclk, so their hold
@@ -183,13 +182,6 @@ puts "eco: [dict size $long_nets] nets buffered at the driver"
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # Setup
-# The cells added above change nets that the incremental global route has
-# not routed yet; on the routed database of 8850f6d repair_timing then
-# stopped at once with GRT-0703 (no segment connects to the pin position).
-# The incremental route is closed and opened again, so that those nets are
-# routed before the repair reads them.
-global_route -end_incremental
-global_route -start_incremental
 # A second pass picks up endpoints on which the first one gave up.
 set setup_margin 0.1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -251,7 +243,14 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental
+# Global routing of the whole block gives the changed nets their guides; the
+# detailed router keeps the wires of the others. The incremental global
+# route served on signoff-1, but on the routed database of 8850f6d it
+# stopped with GRT-0703 (no segment connects to the pin position) on the
+# nets of the cells added here, in repair_timing and at its end alike.
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [file normalize [info script]]] .. hooks pre_global_route.tcl]
+global_route -congestion_iterations 30 -verbose
 
 # Detailed routing of the changed nets
 # On a routed block the router can stop with DRT-1231 on a pin of a net that
