@@ -217,8 +217,10 @@ Second review of the plan
      - The tree is balanced on the placement estimate, so the routed clock
        wires spread ``clk`` by 0.953 ns against 0.6 ns.
      - serious
-     - Open: balance again on global-route or extracted parasitics.
-     - ``make skew`` on run signoff-1.
+     - Open: balance again on global-route or extracted parasitics. A
+       balance on global routes (9f9f149) made it worse (1.13 ns) and was
+       taken out.
+     - ``make skew`` on runs signoff-1 (0.953 ns) and signoff-3 (1.073 ns).
    * - R3-4
      - The flow repaired to wire estimates that read long nets 1.16 to 1.20
        times short of the extraction, and sign-off's slow corner adds 12%,
@@ -238,3 +240,15 @@ Second review of the plan
      - The strap's own cuts are two rows 1.68 um apart, clear of the stack.
      - Sign-off DRC on signoff-1 (4,534 markers); cut check on the rebuilt
        grid (none).
+   * - R3-6
+     - The flow's setup repair after the tree strung 299 single rebuffer
+       cells into chains, 55 of them in series on the worst func path of
+       the tree of 8850f6d, which read -2.192 ns at the slow corner with one
+       corner a session while the flow's own session of both corners read
+       -1.107 ns. The resizer's remove_buffers took out only 10 of them.
+     - serious
+     - The tree and global-route steps and the ECO bypass rebuffer chains
+       longer than four by odb (commits bbec045 to a540019); the tree step
+       then repairs setup without new rebuffering.
+     - Trial session on the tree of 8850f6d (-0.424 ns after the bypass);
+       the tree of run signoff-3 (func slow -0.384 ns).

@@ -5,9 +5,10 @@ Integration notes
 the west, east and south edges, its supply taps on TopMetal1 along the north
 and south edges, and it leaves a 250 um square hole for the chip's process
 and temperature monitor. The block uses no layer above TopMetal1, so the
-chip's TopMetal2 can run anywhere over it. The outline is 1.4:1, 2,751 x
-1,965 um. It is fixed at RTL freeze from the measured cell area (Floorplan,
-section Outline), so the chip floorplan should treat it as provisional until
+chip's TopMetal2 can run anywhere over it. The outline is 1.4:1, 2,730 x
+1,950 um, sized from the standard-cell area measured on the routed database
+of run signoff-1 (Floorplan, section Outline). It joins the locked targets
+at RTL freeze, so the chip floorplan should treat it as provisional until
 then.
 
 Hand-off views
@@ -167,7 +168,7 @@ Keep-out
 
 The keep-out is a 250 um square whose centre lies at 40% of the die width and
 35% of its height from the southwest corner. On the present outline it spans
-(684.2, 380.75) to (934.2, 630.75) um. The block places no cell there and has
+(967.0, 557.5) to (1,217.0, 807.5) um. The block places no cell there and has
 routing blockages on Metal1 to Metal5 over it, and no rows, so no rail or
 Metal5 strap enters it. The block's TopMetal1 straps (8 um wide, vertical,
 alternating VDD and VSS) do cross it.
@@ -186,7 +187,9 @@ Supply
 
 The block has one supply pair, VDD and VSS. Each net has five taps on TopMetal1 where the chip's TopMetal2 straps
 come down to meet it. A tap is a 10 um piece of the TopMetal1 strap of its net
-nearest the nominal point, at the die edge.
+nearest the nominal point, at the die edge. That strap is 24 um wide over
+the full height of the block (the others are 8 um), because each tap brings
+about a fifth of its net's current into it.
 
 =====  ===================================  ===================================
 edge   nominal x (fraction of die width)    nets, west to east
@@ -196,8 +199,8 @@ south  0.1, 0.3, 0.5, 0.7, 0.9              VSS, VDD, VSS, VDD, VSS
 =====  ===================================  ===================================
 
 VDD therefore has three taps on the north edge and two on the south, and VSS
-the reverse. On the present outline the nominal points are 202, 607, 1,012,
-1,416 and 1,821 um from the west edge. The straps of one net repeat every
+the reverse. On the present outline the nominal points are 273, 819, 1,365,
+1,911 and 2,457 um from the west edge. The straps of one net repeat every
 50 um, so a tap lies within 25 um of its point. The chip's TopMetal2 straps
 must cross every tap.
 
@@ -206,9 +209,11 @@ add. The block's share is 2% per rail, measured from its taps held at the ideal 
 unmixing and scan shift with random fill. Sign-off holds the unmixing workload
 to 1.6% at its own power, and ``make shift-ir`` holds scan shift to the
 same. The chip must hold the drop from its pads to the taps within what is
-left of its own budget, at the tap currents of the block's IR report. Those
-currents, and which of the two workloads is heavier, are not known until the
-routed run.
+left of its own budget, at the tap currents of the block's IR report. On the
+routed database of run signoff-3 scan shift with random fill is the heavier
+workload (148.0 mW against 81.3 mW for unmixing), with a drop of VDD 1.317%
+and VSS 1.327% at its own power (1.646% and 1.658% at 1.25 times); the tap
+currents are in its IR report.
 
 Clocks and resets
 -----------------
@@ -279,8 +284,4 @@ Not yet available
   outline, the keep-out included, so in this view the chip's router sees no
   way down to the monitor between the block's TopMetal1 straps.
 - The pin order and keep-out view, which has no ``make`` target yet.
-- A fixed outline. The first synthesis gave 1,479,090 um2 of standard cells
-  against the 600,000 um2 on which the present outline rests (Engine
-  specification, section Units), so the die and every coordinate above will
-  change.
-- The tap currents and the scan shift IR figure.
+- A fixed outline: it joins the locked targets only at RTL freeze.

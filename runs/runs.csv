@@ -16,3 +16,9 @@ global-route-2,db81d7d,2751x1965,global route (flow SDC),-0.390,,,,-0.186,0,,,,,
 placement-6,0c426e5,2751x1965,detailed placement (read after run signoff-1),0.424,0.0,0.559,,-0.293,,,111098,1553360,46.5,signoff_0c426e5.rst
 signoff-1,0c426e5,2751x1965,routed and sign-off (flow scripts e750015),-1.451,-101.8,-1.451,-1.451,-0.090,0,,117868,1797428,51.2,signoff_0c426e5.rst
 eco-1,0c426e5,2751x1965,ECO on the routed database (flow scripts c11a270),-0.980,-25.6,-0.461,-0.461,-0.025,,,,1799355,51.2,signoff_0c426e5.rst
+global-route-3,9f9f149,2730x1950,global route (balance on global routes; stopped),-0.980,,,,,0,,,,,trials_9f9f149.rst
+clock-tree-4,de91e59,2730x1950,clock tree (cut off by a machine shutdown),-1.145,,,,,,,,,,trials_9f9f149.rst
+clock-tree-5,8850f6d,2730x1950,clock tree (read after run signoff-2; one corner a session),-2.192,-65.0,,,0.050,,,119370,1797914,52.0,signoff_a540019.rst
+clock-tree-6,a540019,2730x1950,clock tree (rebuffer chains bypassed; one corner a session),-0.384,-13.8,,,0.050,,,119056,1797337,52.0,signoff_a540019.rst
+signoff-2,8850f6d,2730x1950,routed (flow only; sign-off not run on the base),,,,,,0,,,,,signoff_a540019.rst
+signoff-3,a540019,2730x1950,routed and sign-off (no ECO),-0.874,-58.8,-0.762,-0.762,-0.140,0,159 markers,119056,1822964,52.51,signoff_a540019.rst

@@ -12,83 +12,81 @@ arrive on a 32-bit AXI4-Stream on the west edge, abundances leave on one on the
 east edge, and an APB register file on the south edge controls it. The block is
 IHP SG13G2, 118 MHz, with 14 SRAMs and full scan in four staggered clock groups.
 
-![Routed layout](runs/signoff_0c426e5.png)
+![Routed layout](runs/signoff_a540019.png)
 
-The picture is the routed and filled database of run `signoff-1` (RTL of
-commit 0c426e5, flow scripts of commit e750015).
+The picture is the routed and filled database of run `signoff-3` (RTL of
+commit 0c426e5, flow scripts of commit a540019).
 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete and pass, and the whole flow has run once to GDS with
-a whole sign-off run started on it (run `signoff-1`, record
-`runs/signoff_0c426e5.rst`). Every check but DRC and the closing goals,
-levels, faults and record checks reported: the function,
-logic, layout, power, IR, LVS and routing checks pass on that database;
-setup, hold and the electrical limits miss after detailed routing, and the
-rtl proof is open. The DRC deck had not ended when these figures were
-taken, so the run has no verdict line yet. Every miss is listed with its
-figure in `signoff/pending`. `make ci` passed in a clean clone at commit
-f10737f (6 steps, 26 minutes).
+testbench are complete and pass. The latest whole flow and sign-off run is
+`signoff-3` (record `runs/signoff_a540019.rst`): the flow of a540019 to GDS
+and `signoff run signoff/emu_engine.toml --record` on its routed database,
+without an ECO. Function, logic (but rtl), LVS, routing, antennas, grid,
+macros, power and IR pass there; setup, hold, slew and capacitance, clock
+slew, the rtl proof and DRC miss, and the project's skew check misses.
+Every miss is listed with its figure in `signoff/pending`. `make ci`
+ran on a clean machine at commit 8850f6d: five steps passed and the model
+step failed only because pytest was not yet installed there (`.ci/run`
+installs it); the model tests then passed on their own (56 tests).
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | sustained rate at the workload (P = 8, a quarter of pixels with one step) | at most 140 cycles a pixel | 129 (`bench_pixel_cycles`) | signoff-1, 0c426e5 |
 | longest active-set step, P = 16 | at most 40 cycles | 38 (`bench_max_step_cycles`) | signoff-1, 0c426e5 |
-| testbench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate-level items | signoff-1, 0c426e5 |
-| coverage, lines and branches | 90% each | 99.57% and 97.34% | signoff-1, 0c426e5 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff-1, 0c426e5 |
+| testbench runs, RTL and gate level | all pass | 16 of 16 on RTL, 24 of 24 gate-level items | signoff-3, a540019 |
+| coverage, lines and branches | 90% each | pass | signoff-3, a540019 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass | signoff-3, a540019 |
 | abundance error against double-precision FCLS (workload) | stated in the specification | mean 11.9 LSB (no step), 14.3 LSB (one step) | `pytest tests/test_unmix.py -k accuracy` |
-| synthesized cells, buffers and ties aside | at most 96,000 (sign-off size check) | passes (90,575 at d295b0f) | signoff-1, 0c426e5 |
-| setup, all modes, slow corner, extracted | slack >= 0 | -1.451 ns (clock-gate enables of the W register file), 330 endpoints in func; -0.980 ns func and -0.461 ns test modes after the ECO | signoff-1 and eco-1, 0c426e5 |
-| hold, all modes, fast corner, extracted | slack >= 0 | -0.090 ns func (7 endpoints), -0.021 ns test modes (4); -0.025 and -0.018 ns after the ECO | signoff-1 and eco-1, 0c426e5 |
-| setup at placement, ideal clocks, slow corner | WNS no worse than -0.42 ns (stage target) | func +0.424 ns, shift +0.559 ns | signoff-1, 0c426e5 |
-| setup after the clock tree, placement parasitics | slack >= 0 | func +0.060 ns, test modes -0.463 ns (phase counter into group gate 2) | signoff-1, 0c426e5 |
-| slew and capacitance | Liberty limits | 69 pins over slew, 70 over capacitance at slow; 26 and 39 after the ECO | signoff-1 and eco-1, 0c426e5 |
-| equivalence, structure, crossings, gate-level simulation, clocks, SDC | pass | pass | signoff-1, 0c426e5 |
-| netlist against RTL (rtl) | proved | open: 38 RTL registers without a partner | signoff-1, 0c426e5 |
-| routing, antennas, grid, macros, placement | clean | clean (the ECO breaks 29 antenna rules) | signoff-1 and eco-1, 0c426e5 |
-| DRC and LVS | clean | LVS clean; DRC not ended, its partial reports hold 4,534 TopVia1 and 394 NW.b1 markers | signoff-1, 0c426e5 |
-| static IR drop, unmixing workload | 1.6% per rail at its own power | VDD 1.36%, VSS 0.66% | signoff-1, 0c426e5 |
-| static IR drop, scan shift with random fill | 1.6% at its own power (2% at 1.25 times) | VDD 2.59%, VSS 1.67% at 145 mW | signoff-1, 0c426e5 |
-| skew in `clk` and each shift group, every sink | 0.6 ns | clk 0.953 ns slow, 0.602 typ, 0.494 fast; groups 0.302 to 0.811 ns | signoff-1, 0c426e5 |
-| hold buffers | under 10% of cell area | 1.32% | signoff-1, 0c426e5 |
-| utilization over core less keep-out | 53% within 1 point | 51.19% | signoff-1, 0c426e5 |
-| outline | 1.4:1 | 2,751 x 1,965 um (1.400) | signoff-1, 0c426e5 |
-| standard-cell area | | 1,797,428 um2 routed; 53% would need 2,709 x 1,935 um | signoff-1, 0c426e5 |
-| placed cells | about 32,000 (plan's estimate) | 117,868 after the tree | signoff-1, 0c426e5 |
-| scan groups and chains | 16 chains, four groups, lengths within 5% | 642 to 643 flops a chain, 3 lockup latches, traced and simulated in the final netlist | signoff-1, 0c426e5 |
+| synthesized cells, buffers and ties aside | at most 96,000 (sign-off size check) | passes | signoff-3, a540019 |
+| setup, all modes, slow corner, extracted | slack >= 0 | -0.874 ns func (169 endpoints), -0.762 ns shift and capture | signoff-3, a540019 |
+| hold, all modes, fast corner, extracted | slack >= 0 | -0.140 ns in every mode, at scan data inputs (37 func endpoints) | signoff-3, a540019 |
+| setup after the clock tree, placement parasitics, one corner a session | slack >= 0 | func -0.384 ns (-2.192 ns before rebuffer chains were taken out) | signoff-3 and signoff-2 |
+| slew, capacitance, fanout | Liberty limits | 6 pins over slew, 24 over capacitance, 1 clock buffer over fanout (slow) | signoff-3, a540019 |
+| clock slew | 150 ps | 364 ps at 17 of 10,280 clock pins (typical) | signoff-3, a540019 |
+| equivalence, structure, crossings, gate-level simulation, SDC, constraints | pass | pass | signoff-3, a540019 |
+| netlist against RTL (rtl) | proved | open: 38 RTL registers without a partner | signoff-3, a540019 |
+| routing, antennas, grid, macros, placement | clean | clean | signoff-3, a540019 |
+| DRC and LVS | clean | LVS clean; DRC 50 TM1.b, 46 TV1.a, 63 TV1.b markers | signoff-3, a540019 |
+| static IR drop, unmixing workload | 1.6% per rail at its own power | VDD 0.43%, VSS 0.50% at 81.3 mW | signoff-3, a540019 |
+| static IR drop, scan shift with random fill | 1.6% at its own power (2% at 1.25 times) | VDD 1.317%, VSS 1.327% at 148 mW (1.646% and 1.658% at 1.25 times) | signoff-3, a540019 |
+| skew in `clk` and each shift group, every sink | 0.6 ns | clk 1.073 ns slow, 0.810 typ, 0.646 fast; groups 0.426 to 0.913 ns slow | signoff-3, a540019 |
+| hold buffers | under 10% of cell area | 1.45% | signoff-3, a540019 |
+| utilization over core less keep-out | 53% within 1 point | 52.51% | signoff-3, a540019 |
+| outline | 1.4:1 | 2,730 x 1,950 um (1.400) | signoff-3, a540019 |
+| standard-cell area | | 1,822,964 um2 routed | signoff-3, a540019 |
+| placed cells | about 32,000 (plan's estimate) | 119,056 after the tree | signoff-3, a540019 |
+| scan groups and chains | 16 chains, four groups, lengths within 5% | 642 to 643 flops a chain, 3 lockup latches, traced in the final netlist | signoff-3, a540019 |
 
 Utilization is the project's own figure: standard cells plus macros over the
-core less the keep-out. Sign-off's `utilisation_pct` counts the whole core
-and reads about 0.6 points lower. The project's own checks (skew, hold
-buffers, shift IR, layout, chains, scan simulation) are described in
-`flow/checks/README.rst`.
+core less the keep-out. Sign-off's `utilisation_pct` counts the whole core.
+The project's own checks (skew, hold buffers, shift IR, layout, chains, scan
+simulation, wells) are described in `flow/checks/README.rst`. The n-well
+rules pass in sign-off's own DRC on signoff-3, so `make wells` is a project
+check alongside it.
+
+Synthesis, floorplan and placement of signoff-3 were taken over from
+signoff-2 (commit 8850f6d), whose inputs to those stages are the same file
+for file; the tree step onward ran at `NUM_CORES=6`.
 
 What is open, in order of work:
 
-- Setup and slew after detailed routing: the enables of the W register
-  file's clock gates and a few long nets lose up to 1.5 ns against the
-  repair at global route. `make eco` repairs on the extracted database; its
-  first run (eco-1) took func setup to -0.980 ns and the test modes to
-  -0.461 ns but broke 29 antenna rules, which the script now repairs (not
-  yet run).
-- DRC through sign-off: the kit's deck on the 2.7 mm die had not ended
-  after more than an hour. Its partial reports show bar-shaped TopVia1 cuts
-  in the grid's Metal5 to TopMetal1 connection (4,534 markers) and p-well
-  gaps under 1.8 um along the SRAM edges (394 markers), both to be fixed in
-  the grid and floorplan scripts.
-- Skew with routed clock wires is 0.953 ns in `clk`; the tree is balanced on
-  the placement estimate and must be balanced again on global-route or
-  extracted parasitics.
-- The phase counter is balanced with the leaves while the group gates sit at
-  the root, which leaves its gating check 0.46 ns short in the test modes.
-- Static drop in scan shift is 2.59% on VDD, south of the bank SRAMs where
-  the Metal5 straps stop; the grid needs more Metal5 there.
-- Utilization is 51.19%; the outline is fixed again from the measured area
-  (2,709 x 1,935 um for 53%), and the engine remains far above the plan's
-  26,000 synthesized cells, mostly in the active-set unit.
-- The rtl proof leaves the fan-out of 38 renamed registers open.
+- Setup and hold after detailed routing: the ECO on the routed database
+  (`make eco`) has not yet completed on this flow. On signoff-2 its incremental
+  global route stopped with GRT-0703 twice; the script now routes the whole
+  block globally after the repair (9377c2e), and that run had not ended when
+  these figures were taken.
+- Skew with routed clock wires is 1.073 ns in `clk`; the tree is balanced on
+  the placement estimate (0.289 ns there) and must be balanced again on
+  global-route or extracted parasitics.
+- Clock slew at 17 pins and one clock buffer over fanout.
+- DRC: TopMetal1 notches at the first VDD tap strap and a column of TopVia1
+  markers near x = 650 um, causes not traced.
+- The rtl proof: registers that drive a submodule's output port, or that
+  synthesis renamed or merged, have no partner.
+- The engine remains far above the plan's 26,000 synthesized cells, mostly
+  in the active-set unit.
 - Seven surviving mutants have no port-level test (listed in the
   testbench's test plan, with the reason for each).
 
@@ -109,8 +107,9 @@ What is open, in order of work:
 
 The project needs the installed OpenROAD-flow-scripts with the IHP SG13G2
 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3
-with NumPy and pytest, and the `signoff` command, which is the project's
-sign-off: only its `SIGNOFF PASS` counts as signed off.
+with NumPy and pytest, KLayout (for `make wells`), and the `signoff`
+command, which is the project's sign-off: only its `SIGNOFF PASS` counts as
+signed off.
 
 ## Use
 
