@@ -22,3 +22,4 @@ clock-tree-5,8850f6d,2730x1950,clock tree (read after run signoff-2; one corner 
 clock-tree-6,a540019,2730x1950,clock tree (rebuffer chains bypassed; one corner a session),-0.384,-13.8,,,0.050,,,119056,1797337,52.0,signoff_a540019.rst
 signoff-2,8850f6d,2730x1950,routed (flow only; sign-off not run on the base),,,,,,0,,,,,signoff_a540019.rst
 signoff-3,a540019,2730x1950,routed and sign-off (no ECO),-0.874,-58.8,-0.762,-0.762,-0.140,0,159 markers,119056,1822964,52.51,signoff_a540019.rst
+eco-2,8850f6d,2730x1950,ECO on the routed database of signoff-2 (ECO script 9377c2e; sign-off not ended),-1.104,-101.1,-1.104,,-0.006,,,,,,signoff_a540019.rst

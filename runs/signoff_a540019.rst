@@ -154,6 +154,9 @@ chains            pass      16 chains of 642 to 643 flops in the final
 holdbuf           pass      1.45% of standard-cell area, 1,618 cells
 shift-ir          pass      148.0 mW: VDD 1.317%, VSS 1.327% (1.646% and
                             1.658% at 1.25 times, against 2%)
+wells             pass      no n-well or buried-layer marker on the GDS
+scan-sim          pass      shift and capture of every chain; the bad inputs
+                            fail as they must (1,901 s)
 skew              open      clk 1.073 ns slow, 0.810 typical, 0.646 fast;
                             scan_clk0 0.642, scan_clk1 0.913, scan_clk2
                             0.639 ns slow; scan_clk1 0.705 ns typical
@@ -185,14 +188,28 @@ routes the whole block globally after the repair and ended. Its own reading
     eco: 929 nets to route again
     eco: antenna round 3, 0 violations
 
-Sign-off on the ECO database was started but had not ended when this record
-was written, so eco-2 has no sign-off figure. The ECO has not been run on
-signoff-3.
+Sign-off on the ECO database (``-D variant=eco --record``) had not ended
+when this record was written; its slack and electrical checks had reported:
+
+=====================  ===================================================
+item                   eco-2, sign-off
+=====================  ===================================================
+setup, func, slow      -1.104 ns, 209 endpoints, u_aset/g_mac[3].u_mac/
+                       scaled[1] into the W register file
+setup, shift, slow     -1.104 ns, 160 endpoints
+hold, func, fast       -0.006 ns, 1 endpoint (u_ortho/u_dp/wr_data[31] to
+                       a basis SRAM's A_DIN[63])
+slew, slow             2 pins over (2.537 ns against 2.507)
+fanout                 the same clock buffer, 16 against 8
+=====================  ===================================================
+
+So the ECO mends hold and nearly all slew and capacitance, but on the
+database of 8850f6d, whose tree left the chained path, setup stays worse
+than signoff-3 without an ECO. The ECO has not been run on signoff-3, and
+eco-2 has no verdict line.
 
 Not run or not finished
 -----------------------
 
-* Sign-off of eco-2, and the ECO of signoff-3.
-* ``make wells`` on signoff-3 had not ended; sign-off's own DRC reports no
-  NW.b1 marker on that GDS.
+* The end of eco-2's sign-off run (DRC onward), and the ECO of signoff-3.
 * ``make ci`` was not repeated after 8850f6d.
