@@ -72,11 +72,12 @@ for file; the tree step onward ran at `NUM_CORES=6`.
 
 What is open, in order of work:
 
-- Setup and hold after detailed routing: the ECO on the routed database
-  (`make eco`) has not yet completed on this flow. On signoff-2 its incremental
-  global route stopped with GRT-0703 twice; the script now routes the whole
-  block globally after the repair (9377c2e), and that run had not ended when
-  these figures were taken.
+- Setup and hold after detailed routing. The ECO on the routed database
+  (`make eco`) has run on signoff-2 only (eco-2, ECO script 9377c2e, which
+  routes the whole block globally after the repair since the incremental
+  route stopped with GRT-0703): sign-off read hold -0.006 ns at one endpoint
+  and 2 slew pins, but setup -1.104 ns on that older tree. It has not run on
+  signoff-3.
 - Skew with routed clock wires is 1.073 ns in `clk`; the tree is balanced on
   the placement estimate (0.289 ns there) and must be balanced again on
   global-route or extracted parasitics.
