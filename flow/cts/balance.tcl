@@ -263,3 +263,72 @@ proc ::clock_balance::measured_step {clock step} {
   if {!$stages} { return $step }
   return [lmap sum $sums { expr {$sum / $stages} }]
 }
+
+# Split the loads of every clock tree net that drives more than max_fanout
+# pins, since the cells' Liberty fanout limit of 8 binds the tree too. The tree
+# builder gives a small tree (the APB registers, each lane's gated datapath
+# clock) no level between its root buffer and its leaf buffers when they all
+# lie within one buffer distance, so the root drives 16 or 32 of them (4_cts
+# of 88dc1e6). The loads are halved along the longer side of their box until
+# each part has at most max_fanout, and each part gets one buffer of the
+# driver's kind at its centre. Every sink below the net gains the same stage.
+proc ::clock_balance::bisect {iterms max_fanout} {
+  if {[llength $iterms] <= $max_fanout} { return [list $iterms] }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+    [bisect [lrange $sorted $half end] $max_fanout]]
+}
+
+proc ::clock_balance::split_fanout {max_fanout} {
+  variable buffer
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source [driver $net]
+    if {$source eq "" || [tree_output [$source getInst]] eq ""} continue
+    set iterms [loads $net]
+    if {[llength $iterms] <= $max_fanout} continue
+    set master_name [[[$source getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master_name]} { set master_name $buffer }
+    set master [[ord::get_db] findMaster $master_name]
+    set name [$net getName]
+    set index 0
+    foreach part [bisect $iterms $max_fanout] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $part {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      incr index
+      set inst [odb::dbInst_create $block $master "clock_fanout_${split}_$index"]
+      set output [odb::dbNet_create $block "clock_fanout_net_${split}_$index"]
+      $output setSigType CLOCK
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $output
+      $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+    puts "clock fanout: $name drove [llength $iterms] pins, now $index buffers of $master_name"
+    incr split
+  }
+  puts "clock fanout: $split nets over $max_fanout loads split with $added buffers"
+}

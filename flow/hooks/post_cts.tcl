@@ -43,6 +43,11 @@ while {[set source [clock_balance::driver $net]] ne ""} {
 $apb_test_clock disconnect
 $apb_test_clock connect [[$group0_gate findITerm GCLK] getNet]
 
+# Liberty's fanout limit of 8 binds the tree's own nets too
+clock_balance::split_fanout 8
+global_connect
+detailed_placement
+
 # Latency balance of clk. The tree builder balances gated branches against
 # free ones only coarsely, so every branch whose latest sink is early gets a
 # chain of buffers; the APB registers count as one sink at the mux. The target
