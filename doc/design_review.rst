@@ -247,11 +247,15 @@ Second review of the plan
        corner a session while the flow's own session of both corners read
        -1.107 ns. The resizer's remove_buffers took out only 10 of them.
      - serious
-     - The tree and global-route steps and the ECO bypass rebuffer chains
-       longer than four by odb (commits bbec045 to a540019); the tree step
-       then repairs setup without new rebuffering.
+     - The setup repair runs without the buffer move, whose repeats on a
+       driver at its largest size build the chains (commit 50b310d, run
+       record ``rebuffer_chains.rst``). The odb bypass of chains longer
+       than four (commits bbec045 to a540019) stays behind each repair as
+       a guard.
      - Trial session on the tree of 8850f6d (-0.424 ns after the bypass);
-       the tree of run signoff-3 (func slow -0.384 ns).
+       the tree of run signoff-3 (func slow -0.384 ns); the tree of run
+       signoff-7, where the guard found no chained cell (369 on
+       signoff-6).
    * - R3-7
      - At each tap point the VDD and VSS tap straps are neighbours 25 um
        apart, and widened to 24 um each they left 1 um between them against

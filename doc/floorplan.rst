@@ -163,6 +163,15 @@ Clock wires cannot cross the keep-out below TopMetal1, so they go around
 it. With obstruction awareness the tree builder moved such branch points
 itself and read 0.4 ns more insertion (median 4.31 against 3.93 ns slow).
 
+The cluster limit holds at the leaves only. Where all of a small tree's
+leaf buffers lie within one buffer distance, the tree builder drives them
+from the root buffer alone. On the tree of 88dc1e6 the APB registers' root
+drove 32 leaf buffers and each lane's gated datapath clock 16. After the
+tree the loads of every clock net over 8 are halved along the longer side
+of their box until no part has more than 8, and each part gets a buffer
+of the root's size at its centre (``clock_balance::split_fanout``). All
+sinks of such a tree gain the same stage, 20 buffers for the nine nets.
+
 Clock nets are routed on the default rule, Metal2 to Metal5. A
 double-width rule on the root nets made the router retry the whole design
 once for each such net in the crowded channel east of the keep-out, for
