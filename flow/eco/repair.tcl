@@ -273,11 +273,13 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "eco: $changed nets to route again"
-# Global routing of the whole block gives the changed nets their guides; the
-# detailed router keeps the wires of the others. The incremental global
-# route served on signoff-1, but on the routed database of 8850f6d it
-# stopped with GRT-0703 (no segment connects to the pin position) on the
-# nets of the cells added here, in repair_timing and at its end alike.
+# Global routing of the whole block gives the changed nets their guides. The
+# other nets keep their wires, which count as blockages, so only the nets
+# without a wire are routed (2,369 in 19 s on eco-5).
+# The incremental route stays out: read from disk, the router holds no routes,
+# so a buffer removed by the repair stops it with GRT-0703 (no segment connects
+# to the pin position), and loading the database's guides first rewrites the
+# guides of every net.
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [file normalize [info script]]] .. hooks pre_global_route.tcl]
 global_route -congestion_iterations 30 -verbose
