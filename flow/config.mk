@@ -81,13 +81,6 @@ export POST_CTS_TCL = $(PROJECT)/flow/hooks/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-# Setup repair without the buffer move. On a driver already at its largest
-# size the move stacks one sg13g2_buf_1 on the one it put there the pass
-# before, at one point, and the placement estimate sees no wire between them;
-# legalization then spreads chains of up to 50 (runs/rebuffer_chains.rst).
-# Without the move, the repair after the tree of cac91f7 left no chain and
-# took 223 s against 1,735 s.
-export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 

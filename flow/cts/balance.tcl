@@ -332,3 +332,82 @@ proc ::clock_balance::split_fanout {max_fanout} {
   }
   puts "clock fanout: $split nets over $max_fanout loads split with $added buffers"
 }
+
+# Register and macro clock pins far from their driver. The tree builder can
+# leave a sink 0.6 to 1.1 mm from the buffer that drives it (the Gram read
+# registers of u_ortho beside their SRAM, 1.0 mm from a group 1 leaf on the
+# tree of 50b310d, 276 ps of clock slew at typical against 150 ps). Such
+# sinks are grouped within half the length, and each group gets repeaters
+# at most that length apart on the way from the driver to its centre.
+proc ::clock_balance::span_groups {iterms max_span} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $max_span && [llength $iterms] <= 8} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lmap iterm $iterms x $xs y $ys { list $x $y $iterm }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+    [span_groups [lrange $sorted $half end] $max_span]]
+}
+
+proc ::clock_balance::repeat_far_sinks {max_length} {
+  variable buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set limit [ord::microns_to_dbu $max_length]
+  set nets 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source [driver $net]
+    if {$source eq "" || [tree_output [$source getInst]] eq ""} continue
+    lassign [[$source getInst] getLocation] source_x source_y
+    set far {}
+    foreach iterm [loads $net] {
+      if {[tree_output [$iterm getInst]] ne ""} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $source_x) + abs($y - $source_y) > $limit} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    incr nets
+    foreach group [span_groups $far [expr {$limit / 2}]] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set distance [expr {abs($centre_x - $source_x) + abs($centre_y - $source_y)}]
+      set count [expr {max(1, int(ceil(double($distance) / $limit)))}]
+      set input $net
+      for {set index 1} {$index <= $count} {incr index} {
+        incr added
+        set inst [odb::dbInst_create $block $master "clock_repeater_$added"]
+        set output [odb::dbNet_create $block "clock_repeater_net_$added"]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $output
+        $inst setLocation [expr {$source_x + ($centre_x - $source_x) * $index / $count}] \
+          [expr {$source_y + ($centre_y - $source_y) * $index / $count}]
+        $inst setPlacementStatus PLACED
+        set input $output
+      }
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+  }
+  puts "clock repeaters: $added buffers for far sinks on $nets nets"
+}

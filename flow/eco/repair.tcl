@@ -207,15 +207,9 @@ report_check_types -max_slew -max_capacitance -violators -format end
 
 # Setup
 # A second pass picks up endpoints on which the first one gave up.
-# The flow's move sequence (SETUP_MOVE_SEQUENCE in flow/config.mk) leaves out
-# the buffer move that builds rebuffer chains.
 set setup_margin 0.1
-set sequence {}
-if {[info exists ::env(SETUP_MOVE_SEQUENCE)] && $::env(SETUP_MOVE_SEQUENCE) ne ""} {
-  set sequence [list -sequence $::env(SETUP_MOVE_SEQUENCE)]
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sequence
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$sequence
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_worst_slack -max
 
 # Rebuffer chains

@@ -45,6 +45,7 @@ $apb_test_clock connect [[$group0_gate findITerm GCLK] getNet]
 
 # Liberty's fanout limit of 8 binds the tree's own nets too
 clock_balance::split_fanout 8
+clock_balance::repeat_far_sinks 400
 global_connect
 detailed_placement
 
@@ -82,13 +83,20 @@ lassign [clock_balance::span [clock_balance::sink_arrivals clk]] earliest latest
 puts [format "clk after balancing: %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
   [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 
+# Setup repair here runs without the buffer move. On a driver already at its
+# largest size the move stacks one sg13g2_buf_1 on the one it put there the
+# pass before, and the placement estimate sees no wire between them, so
+# legalization spreads chains of up to 50 (runs/rebuffer_chains.rst). Global
+# route and the ECO keep the move, since their estimates see the wires.
+set setup_moves unbuffer,sizeup,swap,clone,split
+
 # Repair in the flow's constraints. The group gates' enables run from the
 # phase decode beside the south pins to gates placed among their groups, up
 # to 1.6 mm away; on 9f9f149 one such net left the tree at 5.4 ns of slew
 # and 1.7 ns of setup miss, which repair_timing alone did not mend and
 # repair_design did.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -sequence $setup_moves
 detailed_placement
 
 # Hold in the test modes. The flow's constraints keep the APB registers on
@@ -149,7 +157,7 @@ detailed_placement
 # Setup and hold again in the flow's constraints, since the test-mode delay
 # cells may sit on functional paths
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -sequence $setup_moves
 detailed_placement
 
 # Rebuffer chains longer than four go, and setup and hold are repaired again
