@@ -172,6 +172,19 @@ of their box until no part has more than 8, and each part gets a buffer
 of the root's size at its centre (``clock_balance::split_fanout``). All
 sinks of such a tree gain the same stage, 20 buffers for the nine nets.
 
+The tree builder can also leave a register 0.6 to 1.1 mm from the leaf that
+drives it. On the tree of 50b310d the Gram read registers beside their
+SRAM hung on a group 1 leaf 1.0 mm away, at 276 ps of clock slew at the
+typical corner against the 150 ps allowed. Such sinks are grouped within
+200 um, and each group gets repeaters at most 400 um apart on the way from
+its driver (32 buffers on 12 nets). Being the latest sinks, they also moved
+the balanced arrivals of ``clk`` to 4.333 to 4.548 ns slow, from 4.652 to
+4.977 ns. The ECO checks every clock pin once more on the extracted tree.
+A pin over 140 ps at the slow corner gets its driver sized up to
+``sg13g2_buf_16``, or a repeater where the driver is already that size. The
+SRAMs' clock pins need this, since they lie up to 400 um from the origin of
+their cell, by which the tree step places its buffers.
+
 Clock nets are routed on the default rule, Metal2 to Metal5. A
 double-width rule on the root nets made the router retry the whole design
 once for each such net in the crowded channel east of the keep-out, for

@@ -125,6 +125,52 @@ puts [format "eco: clk sinks from %.3f to %.3f ns slow, %.3f to %.3f ns fast bef
   [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 clock_balance::pass [$block findNet clk] $sinks $latest 0.15 {0.114 0.049} 0 1e9
 
+# Clock pin slew
+# Sign-off holds register and macro clock pins to 150 ps at the typical
+# corner, which this session does not load. A clock pin's slew at the slow
+# corner is 1.1 to 1.4 times its typical one on the tree of bb36ebe, so every
+# pin over 140 ps slow counts. Its driving buffer goes up to sg13g2_buf_16, or
+# where it is one already, the pin gets a repeater of that size beside it.
+# The SRAMs' clock pins sit up to 400 um from their cell's origin, and the
+# tree's balancing chains place a small last buffer by the origins (basis 1's
+# A_CLK at 207 ps slow behind an sg13g2_buf_4 on that tree).
+set clock_slew_limit 0.14
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set slow_drivers {}
+# The slews read below are stale after odb edits until timing is updated
+report_worst_slack -max
+foreach pin [get_pins -of_objects [all_registers] -filter is_clock] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set source [clock_balance::driver [$iterm getNet]]
+  if {$source eq ""} { error "clock pin [get_full_name $pin] has no driving cell" }
+  dict lappend slow_drivers [$source getInst] $iterm
+}
+set resized 0
+set repeaters 0
+dict for {inst iterms} $slow_drivers {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_16"} {
+    $inst swapMaster $strong_buffer
+    incr resized
+    continue
+  }
+  foreach iterm $iterms {
+    incr repeaters
+    lassign [$iterm getAvgXY] found x y
+    set repeater [odb::dbInst_create $block $strong_buffer "eco_clock_repeater_$repeaters"]
+    set output [odb::dbNet_create $block "eco_clock_repeater_net_$repeaters"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    [$repeater findITerm X] connect $output
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+  }
+}
+puts "eco: clock pins over $clock_slew_limit ns slow on [dict size $slow_drivers] drivers, $resized resized, $repeaters repeaters"
+
 # Test-mode hold
 # The flow's constraints keep the APB registers on apb_pclk, so their hold
 # paths from group 0 exist only in shift and capture. Each mode is timed with
