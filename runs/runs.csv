@@ -33,3 +33,6 @@ rtl-check-1,65beba6,2730x1950,placement (sign-off rtl check on 3_place),,,,,,,,,
 eco-5,94b88e8,2730x1950,ECO on the routed database of signoff-5 (ECO script 88dc1e6; its own session with sign-off parasitics and estimates for changed nets),0.10,0.0,,,0.08,,,,,,signoff_1eb9acb.rst
 eco-5 skew,94b88e8,2730x1950,make skew on the ECO database with sign-off parasitics (clk 0.511 slow 0.415 typ 0.362 fast; groups at most 0.426),,,,,,,,,,,signoff_1eb9acb.rst
 eco-5 sign-off timing,94b88e8,2730x1950,"signoff run --only parasitics,slack,clocks,electrical on the ECO database (slack met in every mode; 7 fanout pins)",0.044,0.0,0.285,0.285,0.002,,,,,,signoff_1eb9acb.rst
+signoff-7 tree,50b310d,2730x1950,tree (one corner a session; clk 4.607 to 4.975 slow),0.321,0.0,,,-0.010,,,119030,1776768,51.6,signoff_50b310d.rst
+signoff-7 global route,50b310d,2730x1950,global route repair without the buffer move (flow session; stopped in hold repair),-1.682,-240.3,,,,0,,,,,signoff_50b310d.rst
+tree-8,bb36ebe,2730x1950,tree trial on the placement of signoff-7 (one corner a session; clk 4.331 to 4.541 slow),0.306,0.0,,,-0.027,,,119213,1781293,51.7,signoff_50b310d.rst

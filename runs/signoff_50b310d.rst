@@ -1,0 +1,104 @@
+Run signoff-7 (50b310d) and the tree trial of bb36ebe
+=====================================================
+
+Run signoff-7 was ``make signoff NUM_CORES=12`` on a clean checkout of
+50b310d. That commit splits clock nets over the fanout limit after the tree
+and runs every setup repair, the tree's, global route's and the ECO's,
+without the buffer move (``SETUP_MOVE_SEQUENCE``). The run was stopped in
+the global-route step's hold repair, because the setup repair there had
+left -1.682 ns. The tree trial (tree-8) then ran the tree step of bb36ebe on
+signoff-7's placement, on four threads.
+
+.. image:: signoff_50b310d.png
+
+The picture is the tree database (``4_cts``) of signoff-7.
+
+Stage times of signoff-7 on 12 threads: synthesis 4.3 minutes, floorplan
+0.7, placement 14.6 (global placement 11.7), tree 24.2, of which the hook
+took 23.1.
+
+Tree
+----
+
+The fanout split found the nine nets that the tree builder leaves with
+more than 8 loads::
+
+    clock fanout: clknet_0_apb_clk drove 32 pins, now 4 buffers of sg13g2_buf_16
+    clock fanout: 9 nets over 8 loads split with 20 buffers
+
+Without the buffer move the tree's repair built no chain, and took 130 s
+in place of about 1,735 s on the tree of cac91f7::
+
+    rebuffer chains: 0 of 0 cells in chains longer than 4 taken out
+    worst slack max -0.25
+
+A probe on the tree database at the typical corner (placement estimate,
+every register and macro clock pin) found four pins over the 150 ps that
+sign-off allows, all on sinks 0.6 to 1.0 mm from the buffer that drives
+them::
+
+    0.275716 {u_ortho/u_gram/rdata[17]$_DFF_P_/CLK}
+    0.196324 {u_ortho/u_gram/rdata[7]$_DFF_P_/CLK}
+
+The Gram read registers beside their SRAM hang on a leaf of group 1 at
+(1987, 1013) um. The balancing chain in front of them sits at that leaf, as
+the balancing places every chain, so its last buffer drives the whole
+1.0 mm wire. The tree of bb36ebe therefore gives register and macro pins
+more than 400 um from their driver repeaters at most 400 um apart (32
+buffers on 12 nets in the trial).
+
+Global route
+------------
+
+Setup repair at global route (flow constraints, both corners in one
+session, global-route parasitics):
+
+=================================  =====================  =====================
+item                               signoff-5 (94b88e8)    signoff-7 (50b310d)
+=================================  =====================  =====================
+moves                              with the buffer move   without it
+setup before the repair            -1.345 ns, 962 pins    -2.024 ns, 1,306 pins
+setup after the repair             -0.106 ns, 20 pins     -1.682 ns, 587 pins
+=================================  =====================  =====================
+
+The global-route estimate sees the wires, so a chain of stacked buffers
+cannot hide there, and the paths into ``u_aset/mu`` need buffers on long
+wires that resizing alone cannot replace. From bb36ebe on, only the tree's
+repair leaves the buffer move out, and global route and the ECO keep it,
+with the odb bypass of chains behind them as before.
+
+Tree trial of bb36ebe
+---------------------
+
+One corner a session, func, slow corner, placement estimate
+(``flow/report_timing.tcl``), and the clock pin probe at typical:
+
+==============================  ======================  ======================
+item                            signoff-7 (50b310d)     tree-8 (bb36ebe)
+==============================  ======================  ======================
+func setup                      +0.321 ns               +0.306 ns
+func hold                       -0.010 ns               -0.027 ns
+clk arrivals, slow              4.607 to 4.975 ns       4.331 to 4.541 ns
+flow session after the hook     -0.25 ns                -0.09 ns
+test-mode hold pins, cells      120, 121                85, 79
+clock pins over 150 ps typical  4 (worst 276 ps)        0 (worst 146 ps)
+cells, cell area                119,030, 1,776,768 um2  119,213, 1,781,293 um2
+tree step                       24.2 min (12 threads)   21.0 min (4 threads)
+==============================  ======================  ======================
+
+The repeaters serve the latest sinks, so the balanced spread of ``clk``
+fell from 0.368 to 0.210 ns. Two SRAM clock pins stay near the limit,
+basis 1's ``A_CLK`` at 146 ps typical and 207 ps slow behind an
+``sg13g2_buf_4``. The far-sink test measures from a cell's origin, and an
+SRAM's clock pin lies up to 400 um from it, so those two were not seen.
+The ECO of eb6447d sizes up the driver of every clock pin over 140 ps at
+the slow corner, or adds a repeater. On this tree that step left no pin
+over (a trial session with the placement estimate).
+
+Not checked
+-----------
+
+Hold on the tree was read in the func mode only. The clock pin probe used
+the placement estimate, not extracted parasitics. The flow's signoff-7
+global route ran with 0 overflow (Metal2 44.8%, Metal3 42.6%). Its
+detailed routing did not run.
