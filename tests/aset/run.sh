@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
+kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 src="${RTL_DIR:-rtl}"
 out="${OUT_DIR:-build/unm/aset}"
 mkdir -p "$out"

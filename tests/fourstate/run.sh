@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
+kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 out=build/dft/fourstate
 src=rtl
 mkdir -p "$out"
