@@ -143,17 +143,18 @@ foreach pin [get_pins -of_objects [all_registers] -filter is_clock] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
   set iterm [sta::sta_to_db_pin $pin]
   set source [clock_balance::driver [$iterm getNet]]
-  if {$source eq ""} { error "clock pin [get_full_name $pin] has no driving cell" }
-  dict lappend slow_drivers [$source getInst] $iterm
+  dict lappend slow_drivers [expr {$source eq "" ? "port" : [$source getInst]}] $iterm
 }
 set resized 0
 set repeaters 0
 dict for {inst iterms} $slow_drivers {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_16"} {
-    $inst swapMaster $strong_buffer
-    incr resized
-    continue
+  if {$inst ne "port"} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_16"} {
+      $inst swapMaster $strong_buffer
+      incr resized
+      continue
+    }
   }
   foreach iterm $iterms {
     incr repeaters
