@@ -24,11 +24,14 @@ The design is **not signed off**. The RTL, the reference model and the
 testbench are complete and pass. The last whole sign-off that ended is run
 `signoff-3` (flow a540019, record `runs/signoff_a540019.rst`); most figures
 below come from it. Run `signoff-5` (record `runs/signoff_1eb9acb.rst`)
-carries the new clock structure and an ECO that balances the clock on
+carries the clock structure and an ECO that balances the clock on
 extracted arrivals; on its ECO database sign-off's timing checks and the
 project's skew check ran, and the table gives their figures. Its whole
-sign-off did not run. Every miss is listed
-with its figure in `signoff/pending`.
+sign-off did not run. Runs `signoff-7` and `signoff-8` brought the tree
+fixes below and were stopped at global route
+(`runs/signoff_50b310d.rst`); run `signoff-9` (44fd6d5, with their
+synthesis, placement and tree) was still routing when this table was
+written. Every miss is listed with its figure in `signoff/pending`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -39,12 +42,13 @@ with its figure in `signoff/pending`.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | CI at 652a688 |
 | abundance error against double-precision FCLS (workload) | stated in the specification | mean 11.9 LSB (no step), 14.3 LSB (one step) | `pytest tests/test_unmix.py -k accuracy` |
 | synthesized cells, buffers and ties aside | at most 96,000 (sign-off size check) | passes | signoff-3, a540019 |
-| setup after the clock tree, placement parasitics, one corner a session | slack >= 0 | func +0.507 ns (-0.384 ns on the old tree) | signoff-5 and signoff-4, 94b88e8 and cac91f7 |
-| clock insertion after the tree, slow | | 4.63 to 4.95 ns (5.47 to 5.72 ns on the old tree) | signoff-5 and signoff-4 |
+| setup after the clock tree, placement parasitics, one corner a session | slack >= 0 | func +0.306 ns with the synthesis that keeps register names (+0.507 ns before it on signoff-5, -0.384 ns on the old tree of signoff-4) | tree-8, bb36ebe; signoff-5, 94b88e8; signoff-4, cac91f7 |
+| clock insertion after the tree, slow | | 4.33 to 4.54 ns (4.63 to 4.95 ns on signoff-5, 5.47 to 5.72 ns on the old tree) | tree-8, bb36ebe; signoff-5; signoff-4 |
 | setup, all modes, slow corner, extracted | slack >= 0 | met: worst func +0.044 ns, shift and capture +0.285 ns (-0.874 ns on signoff-3) | sign-off slack check on eco-5 of signoff-5, 94b88e8 with the ECO of 88dc1e6 |
 | hold, all modes, fast corner, extracted | slack >= 0 | met: worst +0.002 ns in func and shift (-0.140 ns on signoff-3) | sign-off slack check on eco-5 of signoff-5 |
 | slew, capacitance, fanout | Liberty limits | slew and capacitance met; 7 clock buffers over fanout 8 (worst `clkbuf_0_apb_clk` 32) | sign-off electrical check on eco-5 of signoff-5 |
-| clock slew | 150 ps | 364 ps at 17 of 10,280 clock pins (typical) | signoff-3, a540019 |
+| fanout of the tree's own nets | 8 | none over after the tree (9 nets split with 20 buffers) | tree of signoff-7, 50b310d, and tree-8, bb36ebe |
+| clock slew | 150 ps | 364 ps at 17 of 10,280 clock pins (typical); on the tree, placement estimate at typical, 276 ps at 4 pins (signoff-7) and none over, worst 146 ps (tree-8) | signoff-3, a540019; signoff-7, 50b310d; tree-8, bb36ebe |
 | equivalence, structure, crossings, gate-level simulation, SDC, constraints | pass | pass | signoff-3, a540019 |
 | netlist against RTL (rtl) | proved | 9,424 of 9,576 registers differ on signoff-3; no difference on the placed database of the synthesis of 65beba6 | signoff-3; rtl-check-1, 65beba6 |
 | routing, antennas, grid, macros, placement | clean | clean | signoff-3, a540019 |
@@ -58,7 +62,7 @@ with its figure in `signoff/pending`.
 | standard-cell area | | 1,822,964 um2 routed | signoff-3, a540019 |
 | placed cells | about 32,000 (plan's estimate) | 119,414 after the tree | signoff-5, 94b88e8 |
 | scan groups and chains | 16 chains, four groups, lengths within 5% | 642 to 643 flops a chain, 3 lockup latches, traced in the final netlist | signoff-3, a540019 |
-| CI time | about 20 minutes | 37.4 minutes, 6 of 6 steps passing | clean clone of 652a688, empty HOME, `NUM_CORES=4`, on a machine shared with two flow runs |
+| CI time | about 20 minutes | 38.5 minutes; 5 of 6 steps passed, the four-state step failed for want of `PDK_ROOT` in the empty environment (fixed in c468636, where it passes) | clean clone of eb6447d, `env -i` with an empty HOME, `NUM_CORES=4`, beside a flow run on 12 threads |
 
 Utilization is the project's own figure: standard cells plus macros over the
 core less the keep-out. Sign-off's `utilisation_pct` counts the whole core.
@@ -72,34 +76,48 @@ Done in this pass, each with its run record (none of it yet closes a sign-off it
 - The clock structure: gates at the centre of their sinks, trunk buffers
   200 um apart and no obstruction-aware tree, written down in the floorplan
   document (`runs/tree_trials_cac91f7.rst`, `runs/signoff_1eb9acb.rst`).
+- After the tree, clock nets over the fanout limit of 8 are split, and
+  register and macro clock pins far from their driver get repeaters; the
+  ECO sizes up the driver of every clock pin over 140 ps at the slow corner
+  (`runs/signoff_50b310d.rst`).
+- The tree's setup repair runs without the buffer move, which built the
+  rebuffer chains (`runs/rebuffer_chains.rst`); no chained cell was left on
+  the trees of signoff-7 and tree-8. Global route and the ECO keep the
+  move: without it global route ended at -1.682 ns (signoff-7).
+- Global route's setup repair runs without buffer removal, which took out
+  the tree's hold buffers on signoff-8 (hold -2.51 ns after it, from
+  -0.30 ns). Run signoff-9 is the first with it.
+- The cause of the ECO's GRT-0703 stops, and why the ECO keeps its whole
+  global route (`runs/grt_0703.rst`).
 - The causes of the DRC markers of signoff-3, in the grid scripts
   (`runs/drc_grid.rst`), on the floorplan grid only.
 - The cause of the rtl check's failure, in synthesis (`runs/rtl_check.rst`),
   on the synthesized and placed databases only.
-- The cause of the rebuffer chains, which lies in the resizer's repeated
-  buffer move (`runs/rebuffer_chains.rst`).
 - One more surviving mutant killed by a port-level test, and the rest
   explained or listed in the test plan.
 
 What is open, in order of work:
 
-- The whole sign-off of signoff-5's ECO database did not run inside the
-  working day. `signoff run --only parasitics,slack,clocks,electrical` on it
-  (its own `--out`) met setup and hold in every mode and corner, and slew
-  and capacitance; the slack check failed only on its pending row, which
-  is now removed. Fanout misses at 7 clock buffers. The project's skew
-  check passes there (clk 0.511 ns slow). DRC, LVS, IR, the function and
-  logic checks and the other project checks were not run on it.
-- A run with the synthesis of 65beba6 and the grid of 15c8d15 through
-  sign-off, which must show the rtl and DRC items clean on a routed
-  database. That synthesis costs 0.22 ns of setup after the tree
-  (signoff-6).
-- The tree still has 665 trunk connections longer than 200 um and needs
-  1,850 balancing buffers, because every group's units spread over the die;
-  the active-set unit covers the north half and part of the lane rows.
-- The setup repair's move sequence without the buffer move, which removes
-  the rebuffer chains in a trial, is not yet in the flow.
-- CI takes 37 minutes against the 20 aimed at, most of it the mutant runs.
+- A whole `make signoff` that ends, at one commit. Signoff-9 carries every
+  fix above; the rtl, DRC, fanout and clock slew items wait for it, as do
+  DRC, LVS, IR, the function and logic checks and the project's checks on a
+  routed database of this synthesis and grid. No run since signoff-3 has
+  started from a clean checkout and ended.
+- The active-set unit spreads over the die: on the tree of bb36ebe its
+  eight multiply-accumulate units span x = 373 to 2,485 um in a band
+  between y = 470 and 1,110 um (one unit alone 1.2 mm wide), and the W
+  register file is centred at 1,176, 1,376 um, north-west of them. No region or
+  guide has been tried yet. Setup met on signoff-5's ECO without one.
+- The tree still needs about 1,900 balancing buffers, because every
+  group's units spread over the die.
+- CI takes 38.5 minutes against the 20 aimed at, most of it the bench and
+  mutant runs of the function lane. The bench runs take 44 s together, over
+  the 40 s after which sign-off's mutant runs slow down. Placing without the
+  timing- and routability-driven passes in CI was tried on 4 threads:
+  global placement took 2.0 minutes (11.7 with them on 12 threads), but
+  scan stitching then took 7.0 minutes instead of 0.5 and repair 3.6
+  instead of 0.9, and the flow lane still took 21 minutes, so it was not
+  kept.
 - The engine remains far above the plan's 26,000 synthesized cells, mostly
   in the active-set unit.
 - Mutant 103 (`u_proj.advance`) survives, and the control unit's wait after
