@@ -17,10 +17,3 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-
-# The setup repair after global routing runs without buffer removal. Its
-# unbuffer move takes out the tree step's hold buffers, since it checks
-# setup only: on the tree of bb36ebe the worst hold went from -0.30 ns on the
-# global routes to -2.51 ns after a setup repair that removed 73 buffers,
-# and the hold repair then spent a long time putting them back.
-set ::env(SKIP_BUFFER_REMOVAL) 1
