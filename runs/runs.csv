@@ -36,3 +36,5 @@ eco-5 sign-off timing,94b88e8,2730x1950,"signoff run --only parasitics,slack,clo
 signoff-7 tree,50b310d,2730x1950,tree (one corner a session; clk 4.607 to 4.975 slow),0.321,0.0,,,-0.010,,,119030,1776768,51.6,signoff_50b310d.rst
 signoff-7 global route,50b310d,2730x1950,global route repair without the buffer move (flow session; stopped in hold repair),-1.682,-240.3,,,,0,,,,,signoff_50b310d.rst
 tree-8,bb36ebe,2730x1950,tree trial on the placement of signoff-7 (one corner a session; clk 4.331 to 4.541 slow),0.306,0.0,,,-0.027,,,119213,1781293,51.7,signoff_50b310d.rst
+signoff-8 global route,ba45525,2730x1950,global route (flow session; setup -1.018 after its repair; hold -2.512 before and -0.141 after its repair; 167 chained cells bypassed),-1.018,-175.3,,,-0.141,0,,,,,signoff_50b310d.rst
+signoff-9 global route,44fd6d5,2730x1950,global route on the tree of signoff-8 without buffer removal (setup -1.027; hold -2.512 at its start; stopped),-1.027,-195.2,,,,0,,,,,signoff_50b310d.rst

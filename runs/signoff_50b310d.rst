@@ -1,5 +1,5 @@
-Run signoff-7 (50b310d) and the tree trial of bb36ebe
-=====================================================
+Runs signoff-7 to signoff-9 and the tree trial of bb36ebe
+=========================================================
 
 Run signoff-7 was ``make signoff NUM_CORES=12`` on a clean checkout of
 50b310d. That commit splits clock nets over the fanout limit after the tree
@@ -94,6 +94,44 @@ SRAM's clock pin lies up to 400 um from it, so those two were not seen.
 The ECO of eb6447d sizes up the driver of every clock pin over 140 ps at
 the slow corner, or adds a repeater. On this tree that step left no pin
 over (a trial session with the placement estimate).
+
+Global route of signoff-8
+-------------------------
+
+Run signoff-8 was ``make signoff NUM_CORES=12`` at ba45525, with the
+synthesis, floorplan and placement of signoff-7 taken over (their inputs
+are the same file for file). Its tree matched the trial line for line.
+At global route the setup repair (with the buffer move again) ended at
+-1.018 ns, and removed 73 buffers on the way::
+
+    final |      73 |    1398 |      695 |      0 |   284 |    +0.5% |   -1.018 |      -35.8 |     -175.3 |    520 | u_aset/u_wfile/...
+    [INFO RSZ-0046] Found 3087 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -2.512 | -903.791 | u_proj/g_lane[1].u_lane/u_bank/u_macro/A_DIN[4]
+
+A probe session on the same tree database, global-routed with the flow's
+layer settings and timed on the global routes before any repair, read
+-0.296 ns of hold at that pin (``u_ctrl/u_link/core_rdata[4]`` into the
+lane 1 bank's ``A_DIN[4]``) and -0.157 ns at ``u_proj/beat_delay1[16]``. A
+second probe that loads the design as the flow's global-route step does
+and runs its ``repair_design`` with the incremental route read -0.82 ns as
+the worst hold of the block, before and after ``repair_design`` alike.
+
+We took the 73 removed buffers for the tree step's hold buffers, since the
+repair's ``unbuffer`` move checks setup only, and run signoff-9 (44fd6d5)
+repeated global route on signoff-8's tree with ``SKIP_BUFFER_REMOVAL``. Its
+setup repair removed nothing and ended at -1.027 ns, and its hold repair
+started at exactly -2.512 ns and -903.791 ns of TNS, as on signoff-8. The
+removals were therefore not the cause, signoff-9 was stopped, and the
+setting was taken out again (f6ffee4). Why the resizer's hold repair reads
+about 1.7 ns worse than both probe sessions is not found. On signoff-5 the
+same repair started at -0.688 ns, and sign-off then read +0.002 ns on the
+ECO database, so the flow's global-route hold figure is not sign-off's.
+
+signoff-8's repair at global route took 7,197 s, setup and hold
+together, and its hold part ended at -0.141 ns (``u_aset/c[21]``, +2.9% of
+area). The bypass behind it took out 167 rebuffer cells in chains, which
+the buffer move builds here too. Global route took 2 hours 14 minutes in
+all, and the run went on to detailed routing.
 
 Not checked
 -----------

@@ -28,10 +28,9 @@ carries the clock structure and an ECO that balances the clock on
 extracted arrivals; on its ECO database sign-off's timing checks and the
 project's skew check ran, and the table gives their figures. Its whole
 sign-off did not run. Runs `signoff-7` and `signoff-8` brought the tree
-fixes below and were stopped at global route
-(`runs/signoff_50b310d.rst`); run `signoff-9` (44fd6d5, with their
-synthesis, placement and tree) was still routing when this table was
-written. Every miss is listed with its figure in `signoff/pending`.
+fixes below (`runs/signoff_50b310d.rst`). Signoff-7 was stopped at
+global route; signoff-8 (ba45525, with signoff-7's synthesis and
+placement) was in detailed routing when this table was written. Every miss is listed with its figure in `signoff/pending`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -84,9 +83,6 @@ Done in this pass, each with its run record (none of it yet closes a sign-off it
   rebuffer chains (`runs/rebuffer_chains.rst`); no chained cell was left on
   the trees of signoff-7 and tree-8. Global route and the ECO keep the
   move: without it global route ended at -1.682 ns (signoff-7).
-- Global route's setup repair runs without buffer removal, which took out
-  the tree's hold buffers on signoff-8 (hold -2.51 ns after it, from
-  -0.30 ns). Run signoff-9 is the first with it.
 - The cause of the ECO's GRT-0703 stops, and why the ECO keeps its whole
   global route (`runs/grt_0703.rst`).
 - The causes of the DRC markers of signoff-3, in the grid scripts
@@ -98,7 +94,7 @@ Done in this pass, each with its run record (none of it yet closes a sign-off it
 
 What is open, in order of work:
 
-- A whole `make signoff` that ends, at one commit. Signoff-9 carries every
+- A whole `make signoff` that ends, at one commit. Signoff-8 carries every
   fix above; the rtl, DRC, fanout and clock slew items wait for it, as do
   DRC, LVS, IR, the function and logic checks and the project's checks on a
   routed database of this synthesis and grid. No run since signoff-3 has
@@ -108,6 +104,11 @@ What is open, in order of work:
   between y = 470 and 1,110 um (one unit alone 1.2 mm wide), and the W
   register file is centred at 1,176, 1,376 um, north-west of them. No region or
   guide has been tried yet. Setup met on signoff-5's ECO without one.
+- The flow's hold repair at global route reads about 1.7 ns worse than
+  a probe session on the same global routes (-2.512 against -0.82 ns on
+  signoff-8), and ran for most of that step's 2 hours 14 minutes. The
+  cause is not found; buffer removal by the setup repair was ruled out
+  (signoff-9).
 - The tree still needs about 1,900 balancing buffers, because every
   group's units spread over the die.
 - CI takes 38.5 minutes against the 20 aimed at, most of it the bench and
