@@ -122,8 +122,13 @@ repeated global route on signoff-8's tree with ``SKIP_BUFFER_REMOVAL``. Its
 setup repair removed nothing and ended at -1.027 ns, and its hold repair
 started at exactly -2.512 ns and -903.791 ns of TNS, as on signoff-8. The
 removals were therefore not the cause, signoff-9 was stopped, and the
-setting was taken out again (f6ffee4). Why the resizer's hold repair reads
-about 1.7 ns worse than both probe sessions is not found. On signoff-5 the
+setting was taken out again (f6ffee4). A third probe ran the resizer's own hold
+repair right after ``repair_design`` and the incremental route: it
+started at -0.823 ns on 1,210 endpoints (TNS -146.0 ns). So the setup
+repair itself takes hold from there to -2.512 ns on 3,087 endpoints, with
+or without buffer removal, and the same in both runs. Which of its moves
+does that (it resized about 1,400 cells up and inserted about 690 buffers)
+is not found. On signoff-5 the
 same repair started at -0.688 ns, and sign-off then read +0.002 ns on the
 ECO database, so the flow's global-route hold figure is not sign-off's.
 

@@ -104,10 +104,10 @@ What is open, in order of work:
   between y = 470 and 1,110 um (one unit alone 1.2 mm wide), and the W
   register file is centred at 1,176, 1,376 um, north-west of them. No region or
   guide has been tried yet. Setup met on signoff-5's ECO without one.
-- The flow's hold repair at global route reads about 1.7 ns worse than
-  a probe session on the same global routes (-2.512 against -0.82 ns on
-  signoff-8), and ran for most of that step's 2 hours 14 minutes. The
-  cause is not found; buffer removal by the setup repair was ruled out
+- At global route the flow's setup repair takes hold from -0.82 ns
+  (1,210 endpoints) to -2.51 ns (3,087 endpoints), and the hold repair
+  after it ran for most of that step's 2 hours 14 minutes (signoff-8).
+  Which setup move does it is not found; buffer removal was ruled out
   (signoff-9).
 - The tree still needs about 1,900 balancing buffers, because every
   group's units spread over the die.
