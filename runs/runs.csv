@@ -38,3 +38,4 @@ signoff-7 global route,50b310d,2730x1950,global route repair without the buffer 
 tree-8,bb36ebe,2730x1950,tree trial on the placement of signoff-7 (one corner a session; clk 4.331 to 4.541 slow),0.306,0.0,,,-0.027,,,119213,1781293,51.7,signoff_50b310d.rst
 signoff-8 global route,ba45525,2730x1950,global route (flow session; setup -1.018 after its repair; hold -2.512 before and -0.141 after its repair; 167 chained cells bypassed),-1.018,-175.3,,,-0.141,0,,,,,signoff_50b310d.rst
 signoff-9 global route,44fd6d5,2730x1950,global route on the tree of signoff-8 without buffer removal (setup -1.027; hold -2.512 at its start; stopped),-1.027,-195.2,,,,0,,,,,signoff_50b310d.rst
+signoff-8 routed,ba45525,2730x1950,detailed route and finish (6_final; 0 routing and 0 antenna violations; 6953260 um),,,,,,0,0,,,,signoff_50b310d.rst

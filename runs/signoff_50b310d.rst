@@ -138,6 +138,21 @@ area). The bypass behind it took out 167 rebuffer cells in chains, which
 the buffer move builds here too. Global route took 2 hours 14 minutes in
 all, and the run went on to detailed routing.
 
+Detailed routing of signoff-8
+-----------------------------
+
+Detailed routing took 73.6 minutes on 12 threads: 2,493 s for the first
+route to 0 violations, then antenna repair and routing again (45, then 3,
+then 0 antenna violations). It left 6,953,260 um of wire, no routing
+violation and no antenna violation, and finishing took 9.6 minutes.
+
+.. image:: signoff_ba45525.png
+
+The picture is signoff-8's routed and filled base database (``6_final``).
+Its ECO (``make eco`` of ba45525) and, beside it, ``signoff run`` with the
+project's checks on the base database (their own ``--out`` and logs) were
+started at 10:47 on the day of the run.
+
 Not checked
 -----------
 

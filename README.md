@@ -12,11 +12,12 @@ arrive on a 32-bit AXI4-Stream on the west edge, abundances leave on one on the
 east edge, and an APB register file on the south edge controls it. The block is
 IHP SG13G2, 118 MHz, with 14 SRAMs and full scan in four staggered clock groups.
 
-![Routed layout, cells coloured by unit](runs/signoff_1eb9acb.png)
+![Routed layout, cells coloured by unit](runs/signoff_ba45525.png)
 
-The picture is the routed and filled base database of run `signoff-5`
-(commit 94b88e8, before its ECO), cells coloured by unit, with the SRAMs,
-the keep-out, the pins and the supply taps.
+The picture is the routed and filled base database of run `signoff-8`
+(commit ba45525, before its ECO), cells coloured by unit, with the SRAMs,
+the keep-out, the pins and the supply taps. No release database exists
+yet.
 
 ## Status
 
@@ -29,8 +30,10 @@ extracted arrivals; on its ECO database sign-off's timing checks and the
 project's skew check ran, and the table gives their figures. Its whole
 sign-off did not run. Runs `signoff-7` and `signoff-8` brought the tree
 fixes below (`runs/signoff_50b310d.rst`). Signoff-7 was stopped at
-global route; signoff-8 (ba45525, with signoff-7's synthesis and
-placement) was in detailed routing when this table was written. Every miss is listed with its figure in `signoff/pending`.
+global route. Signoff-8 (ba45525, with signoff-7's synthesis and
+placement, whose inputs are the same) routed with no violation and no
+antenna violation; its ECO and a sign-off of its base database were
+running when this table was written. Every miss is listed with its figure in `signoff/pending`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
