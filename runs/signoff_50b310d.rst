@@ -153,6 +153,56 @@ Its ECO (``make eco`` of ba45525) and, beside it, ``signoff run`` with the
 project's checks on the base database (their own ``--out`` and logs) were
 started at 10:47 on the day of the run.
 
+Sign-off of signoff-8's base database
+-------------------------------------
+
+``signoff run signoff/emu_engine.toml -D work=build/flow -D variant=base``
+with its own ``--out``, on the routed base database before the ECO, beside
+the ECO::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  bench        16 of 16 items passed, 579 s
+    PASS  coverage     6 of 6 items passed, 685 s
+    PASS  placement    3 of 3 items passed, 718 s
+    PASS  antenna      1 of 1 items passed, 1300 s
+    PASS  crossings    12 of 12 items passed, 1368 s
+    PASS  equiv        6 of 6 items passed, 2188 s
+    PASS  gatesim      24 of 24 items passed, 2216 s
+    PASS  mutants      2 of 2 items passed, 2254 s
+    PASS  power        4 of 4 items passed, 2390 s
+    PASS  grid         7 of 7 items passed, 2711 s
+    FAIL  rtl          7 of 8 items passed, 2768 s
+    PASS  ir           2 of 2 items passed, 2879 s
+    PASS  macros       19 of 19 items passed, 2888 s
+    PASS  lvs          13 of 13 items passed, 3158 s
+    PASS  parasitics   3 of 3 items passed, 3174 s
+    OPEN  electrical   16 of 28 items passed, 3176 s
+    FAIL  slack        33 of 51 items passed, 3184 s
+    PASS  corners      15 of 15 items passed, 3188 s
+    FAIL  drc          3 of 4 items passed, 3429 s
+    PASS  exceptions   3 of 3 items passed, 4291 s
+    PASS  constrained  26 of 26 items passed, 4292 s
+    OPEN  clocks       32 of 36 items passed, 4292 s
+    PASS  sdc          33 of 33 items passed, 4293 s
+    PASS  routing      6 of 6 items passed, 4967 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       12 of 17 items passed, 0 s
+    SIGNOFF FAIL emu_engine (not signed off): 24 passed; failed: rtl, drc, slack, record; open
+
+The rtl and drc items fail only on their pending rows ("nothing fails under
+the pending row"), so the synthesis of 65beba6 and the grid of 15c8d15 are
+clean on a routed database, and both rows go. Fanout passes. The project's
+layout-check and holdbuf checks pass; shift IR fails at VDD 2.100% (limit
+1.6%). Scan simulation, wells and skew had not ended when this record was
+written.
+
 Not checked
 -----------
 

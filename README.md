@@ -33,7 +33,9 @@ fixes below (`runs/signoff_50b310d.rst`). Signoff-7 was stopped at
 global route. Signoff-8 (ba45525, with signoff-7's synthesis and
 placement, whose inputs are the same) routed with no violation and no
 antenna violation; its ECO and a sign-off of its base database were
-running when this table was written. Every miss is listed with its figure in `signoff/pending`.
+running when this table was written. The base database's sign-off ended
+(figures below); its ECO's own session read -2.75 ns of setup before its
+repair, and the ECO database was not signed off. Every miss is listed with its figure in `signoff/pending`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -50,11 +52,13 @@ running when this table was written. Every miss is listed with its figure in `si
 | hold, all modes, fast corner, extracted | slack >= 0 | met: worst +0.002 ns in func and shift (-0.140 ns on signoff-3) | sign-off slack check on eco-5 of signoff-5 |
 | slew, capacitance, fanout | Liberty limits | slew and capacitance met; 7 clock buffers over fanout 8 (worst `clkbuf_0_apb_clk` 32) | sign-off electrical check on eco-5 of signoff-5 |
 | fanout of the tree's own nets | 8 | none over after the tree (9 nets split with 20 buffers) | tree of signoff-7, 50b310d, and tree-8, bb36ebe |
+| sign-off on signoff-8's routed base database, before its ECO | SIGNOFF PASS | FAIL: lock to lvs, crossings, equivalence, gate-level simulation, IR and routing pass, fanout passes; setup -1.131 ns, hold -0.350 ns, slew 33 and capacitance 27 pins, clock slew 436 ps at 5 pins, port skew 0.652 ns; rtl and drc failed only on their stale pending rows | signoff-8, ba45525 |
+| shift IR, project script | 1.6% (2% at 1.25 times) | VDD 2.100% (2.625%), VSS 1.475% | signoff-8 base, ba45525 |
 | clock slew | 150 ps | 364 ps at 17 of 10,280 clock pins (typical); on the tree, placement estimate at typical, 276 ps at 4 pins (signoff-7) and none over, worst 146 ps (tree-8) | signoff-3, a540019; signoff-7, 50b310d; tree-8, bb36ebe |
 | equivalence, structure, crossings, gate-level simulation, SDC, constraints | pass | pass | signoff-3, a540019 |
-| netlist against RTL (rtl) | proved | 9,424 of 9,576 registers differ on signoff-3; no difference on the placed database of the synthesis of 65beba6 | signoff-3; rtl-check-1, 65beba6 |
+| netlist against RTL (rtl) | proved | no difference on the routed base database (10 of 32,984 compare points on 20,000 random cycles); 9,424 of 9,576 registers differed on signoff-3 | signoff-8, ba45525; signoff-3 |
 | routing, antennas, grid, macros, placement | clean | clean | signoff-3, a540019 |
-| DRC and LVS | clean | LVS clean; DRC 50 TM1.b, 46 TV1.a, 63 TV1.b markers on signoff-3; none of these tables mark the floorplan grid of 15c8d15 | signoff-3; grid-drc-1, 15c8d15 |
+| DRC and LVS | clean | clean on the routed base database (159 DRC markers on signoff-3) | signoff-8, ba45525 |
 | static IR drop, unmixing workload | 1.6% per rail at its own power | VDD 0.43%, VSS 0.50% at 81.3 mW | signoff-3, a540019 |
 | static IR drop, scan shift with random fill | 1.6% at its own power (2% at 1.25 times) | VDD 1.317%, VSS 1.327% at 148 mW (1.646% and 1.658% at 1.25 times) | signoff-3, a540019 |
 | skew in `clk` and each shift group, every sink, extracted | 0.6 ns | clk 0.511 ns slow, 0.415 typ, 0.362 fast; groups 0.172 to 0.426 ns (1.073 ns slow on signoff-3) | eco-5 of signoff-5, 94b88e8 with the ECO of 88dc1e6, sign-off's parasitics |
