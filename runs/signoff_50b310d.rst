@@ -203,6 +203,28 @@ layout-check and holdbuf checks pass; shift IR fails at VDD 2.100% (limit
 1.6%). Scan simulation, wells and skew had not ended when this record was
 written.
 
+The make signoff of signoff-8 on its ECO database
+--------------------------------------------------
+
+The ECO read -2.75 ns of setup before its repair and -0.74 ns after it, in
+its own session with sign-off's parasitics (hold +0.08 ns), and routed
+5,220 nets again with three antenna rounds (134, 6, 0). Sign-off on the
+ECO database then ended SIGNOFF FAIL with its timing unrun::
+
+    OPEN  clocks       error run: openroad exited with 1: Error: flow/constraints/test_clocks.tcl:7:
+                       clk_grp[1] is not driven by one group clock gate
+
+The ECO's step that puts a strong buffer after the driver of a net left
+over the slew or capacitance limit had taken group 1's clock gate output
+(364.6 fF at the fast corner on the base database). The net named
+``clk_grp[1]`` was then driven by ``eco_drive50407``, and the shift and
+capture constraints, which find each group's clock at its gate, stopped.
+The same error stopped skew and shift IR in those modes. The step now
+leaves clock nets to the clock steps (commit after ba45525, not yet run).
+On the ECO database lock to lvs otherwise passed, rtl and drc again only
+on their removed rows, scan simulation, wells and holdbuf pass, and the
+floorplan check fails on utilization (54.32% against 53% within 1 point, after the ECO added cells).
+
 Not checked
 -----------
 

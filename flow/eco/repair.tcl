@@ -244,7 +244,16 @@ foreach line [split $violators "\n"] {
   if {$pin eq ""} {
     error "slew or capacitance miss at port $name, which the ECO does not repair"
   }
-  dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
+  # Clock nets stay as they are: on signoff-8 this step put a buffer after
+  # group 1's clock gate (364.6 fF at the fast corner), and the net then
+  # named clk_grp[1] no longer came from the gate, which the test modes'
+  # constraints require, so their timing could not run at all.
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -quiet -of_objects $net -filter is_clock]]} {
+    puts "eco: clock net [get_full_name $net] over the limits left to the clock steps"
+    continue
+  }
+  dict set long_nets [get_full_name $net] 1
 }
 foreach name [dict keys $long_nets] {
   insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 -buffer_name eco_drive -net_name eco_drive_net

@@ -34,8 +34,10 @@ global route. Signoff-8 (ba45525, with signoff-7's synthesis and
 placement, whose inputs are the same) routed with no violation and no
 antenna violation; its ECO and a sign-off of its base database were
 running when this table was written. The base database's sign-off ended
-(figures below); its ECO's own session read -2.75 ns of setup before its
-repair, and the ECO database was not signed off. Every miss is listed with its figure in `signoff/pending`.
+(figures below); its ECO read -2.75 ns of setup before its repair and -0.74 ns
+after it. Sign-off of the ECO database could not time the test modes,
+because the ECO had buffered group 1's clock gate output; that step now
+leaves clock nets alone, which no run has tried yet. Every miss is listed with its figure in `signoff/pending`.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
