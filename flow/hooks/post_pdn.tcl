@@ -4,6 +4,10 @@
 # on the TopMetal1 strap nearest each place, interleaved along both edges.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Rail stacks that pdngen dropped at row ends beside the SRAMs
+source [file join [file dirname [file normalize [info script]]] rail_stacks.tcl]
+rail_stacks::complete $block
 set top_layer [$tech findLayer TopMetal1]
 set dbu [$tech getDbUnitsPerMicron]
 set tap_length [expr {round(10.0 * $dbu)}]
