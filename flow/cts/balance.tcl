@@ -411,3 +411,51 @@ proc ::clock_balance::repeat_far_sinks {max_length} {
   }
   puts "clock repeaters: $added buffers for far sinks on $nets nets"
 }
+
+# Clock gate outputs that reach far. The kit's clock gates (sg13g2_slgcp_1,
+# sg13g2_lgcp_1) come in one small size, and the tree builder puts a gated
+# tree's root buffer at the centre of its sinks, which for a scan group lies
+# 200 to 400 um from the group's gate. On the routed base database of run
+# signoff-8 group 1's gate drove 0.372 pF of extracted net to its root buffer
+# 314 um away, 2.81 ns of slew at the slow corner; the ECO's balance then read
+# 6.730 ns as the latest arrival of clk and added 716 buffers towards it.
+# Each gate with a load farther than max_distance gets a strong buffer beside
+# it. The gate's net keeps its name, which the test modes' constraints look up
+# (clk_grp[g] driven by group gate g), and reaches only the buffer; the loads
+# and their wire go to a net of the buffer's own.
+proc ::clock_balance::buffer_gates {max_distance name_prefix} {
+  variable buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set limit [ord::microns_to_dbu $max_distance]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]} continue
+    set gate_output [$inst findITerm GCLK]
+    set net [$gate_output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set farthest 0
+    foreach iterm [loads $net] {
+      lassign [[$iterm getInst] getLocation] x y
+      set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+    if {$farthest <= $limit} continue
+    incr added
+    set name [$net getName]
+    $net rename "${name_prefix}_net_$added"
+    set own [odb::dbNet_create $block $name]
+    $own setSigType CLOCK
+    set drive [odb::dbInst_create $block $master "${name_prefix}_$added"]
+    $gate_output disconnect
+    $gate_output connect $own
+    [$drive findITerm A] connect $own
+    [$drive findITerm X] connect $net
+    $drive setLocation $gate_x $gate_y
+    $drive setPlacementStatus PLACED
+    puts [format "clock gate %s: loads up to %.0f um away, now behind %s" \
+      [$inst getName] [ord::dbu_to_microns $farthest] "${name_prefix}_$added"]
+  }
+  puts "clock gates: $added far-reaching outputs buffered"
+  return $added
+}

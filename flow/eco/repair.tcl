@@ -115,6 +115,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # a pass at 0.08 ns added 566 buffers and left the spread at 0.304 ns.
 source [file join [file dirname [file normalize [info script]]] .. cts balance.tcl]
 set clock_balance::prefix eco_clock_balance
+# A clock gate that drives a long net first gets a strong buffer beside it, so
+# that the balance below does not take its slow tree for the target.
+clock_balance::buffer_gates 100 eco_gate_drive
 set apb_mux [$block findInst u_clkrst/u_apb_clk_mux/u_cell]
 if {$apb_mux eq "NULL"} { error "the APB clock mux is missing" }
 set apb_test_clock [$apb_mux findITerm A1]
@@ -123,6 +126,12 @@ set sinks [clock_balance::clk_sinks $apb_test_clock $apb_delay]
 lassign [clock_balance::span $sinks] earliest latest
 puts [format "eco: clk sinks from %.3f to %.3f ns slow, %.3f to %.3f ns fast before balancing" \
   [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
+# The five latest sinks, for the run record
+set ranked [lsort -real -decreasing -stride 2 -index {1 0} $sinks]
+foreach {id arrival} [lrange $ranked 0 9] {
+  set iterm [odb::dbITerm_getITerm $block $id]
+  puts [format "eco: late sink %s/%s %.3f ns slow" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lindex $arrival 0]]
+}
 clock_balance::pass [$block findNet clk] $sinks $latest 0.15 {0.114 0.049} 0 1e9
 
 # Clock pin slew

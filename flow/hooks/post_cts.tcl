@@ -43,6 +43,10 @@ while {[set source [clock_balance::driver $net]] ne ""} {
 $apb_test_clock disconnect
 $apb_test_clock connect [[$group0_gate findITerm GCLK] getNet]
 
+# Group gates drive their trees' root buffers 200 to 400 um away: a strong
+# buffer beside each such gate takes that wire
+clock_balance::buffer_gates 100 clock_gate_drive
+
 # Liberty's fanout limit of 8 binds the tree's own nets too
 clock_balance::split_fanout 8
 clock_balance::repeat_far_sinks 400
