@@ -39,3 +39,7 @@ tree-8,bb36ebe,2730x1950,tree trial on the placement of signoff-7 (one corner a 
 signoff-8 global route,ba45525,2730x1950,global route (flow session; setup -1.018 after its repair; hold -2.512 before and -0.141 after its repair; 167 chained cells bypassed),-1.018,-175.3,,,-0.141,0,,,,,signoff_50b310d.rst
 signoff-9 global route,44fd6d5,2730x1950,global route on the tree of signoff-8 without buffer removal (setup -1.027; hold -2.512 at its start; stopped),-1.027,-195.2,,,,0,,,,,signoff_50b310d.rst
 signoff-8 routed,ba45525,2730x1950,detailed route and finish (6_final; 0 routing and 0 antenna violations; 6953260 um),,,,,,0,0,,,,signoff_50b310d.rst
+tree-10,0799f28,2730x1950,tree trial on the placement of signoff-7 (5 clock gates buffered; clk 4.096 to 4.329 slow),-0.05,,,,0.05,,,,,,signoff_0799f28.rst
+signoff-10,0799f28,2730x1950,ECO of 0799f28 on signoff-8's routed base and whole sign-off (SIGNOFF FAIL: setup at 3 endpoints; slew at 2 pins; clocks passes but its pending row was stale),-0.067,-0.073,0.003,0.003,0.030,0,0,126334,1898938,53.99,signoff_0799f28.rst
+signoff-11 global route,97efaf5,2730x1950,global route without timing repair on the tree of tree-10 (13.5 minutes on 6 threads),,,,,,0,,,,,signoff_0799f28.rst
+signoff-11 routed,97efaf5,2730x1950,detailed route and finish (1 h 55 min on 6 threads; 0 routing and 0 antenna violations; 6787265 um),,,,,,0,0,,,,signoff_0799f28.rst
