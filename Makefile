@@ -83,7 +83,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
        WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 .PHONY: eco
 eco: gds
-	signoff run signoff/emu_engine.toml --only parasitics -D work=$(WORK_HOME) --out $(ECO_PARASITICS)
+	signoff run signoff/emu_engine.toml -j $(NUM_CORES) --only parasitics -D work=$(WORK_HOME) --out $(ECO_PARASITICS)
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco ECO_ODB=$(RESULTS)/6_final.odb \
 	  ECO_SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
@@ -103,7 +103,7 @@ PROJECT_CHECKS = layout-check holdbuf shift-ir scan-sim wells
 signoff: eco
 	mkdir -p build/signoff
 	status=0; pids=""; \
-	signoff run signoff/emu_engine.toml -D work=$(WORK_HOME) -D variant=eco --record --out $(SIGNOFF_OUT) \
+	signoff run signoff/emu_engine.toml -j $(NUM_CORES) -D work=$(WORK_HOME) -D variant=eco --record --out $(SIGNOFF_OUT) \
 	  > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final \

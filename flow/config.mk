@@ -87,6 +87,15 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# No timing repair on the global routes. On signoff-8 it took 7,197 s of the
+# step's 2 h 14 min, and its hold repair worked on a view that sign-off does
+# not share: -2.512 ns inside the combined repair, -0.82 ns in a session that
+# repaired setup alone on the same database, -0.350 ns in sign-off after it.
+# Its delay cells then drove long nets (one sg13g2_dlygate4sd3_1 took 1.83 ns
+# into 0.216 pF) on the path that missed setup worst in sign-off
+# (u_ctrl/u_link/sel[1] to the Gram SRAM's A_WEN). The tree's repair on the
+# placement estimate and the ECO's on sign-off's parasitics remain.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hooks/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
