@@ -225,4 +225,38 @@ cause this record leaves open.
 signoff-11
 ----------
 
-(results follow)
+``make signoff NUM_CORES=6`` at 97efaf5 from the tree of tree-10. The flow
+of 97efaf5 is that of main's 97f98e5; the grid is still signoff-8's.
+
+=======================================  ======================  ======================
+stage                                    signoff-8 (ba45525,     signoff-11 (97efaf5,
+                                         12 threads)             6 threads)
+=======================================  ======================  ======================
+global route                             2 h 14 min, setup       13.5 min, no repair,
+                                         -1.018 ns after its     no overflow
+                                         repair
+detailed route                           73.6 min, 0 violations  1 h 55 min, 0 violations,
+                                                                 0 antenna violations
+wire after detailed route                6,953,260 um            6,787,265 um
+=======================================  ======================  ======================
+
+Its ECO, on sign-off's parasitics of its routed base database::
+
+    worst slack max -2.40
+    worst slack min -0.37
+    clock gates: 0 far-reaching outputs buffered
+    eco: clk sinks from 3.945 to 4.942 ns slow, 1.697 to 2.275 ns fast before balancing
+    clock balance: 604 buffers added towards 4.942 ns at the slow corner
+    worst slack max -2.27
+    eco: test-mode hold, 512 pins under 0.08 ns, 519 delay cells
+    eco: 15 nets buffered at the driver
+    worst slack max 0.10
+    worst slack min 0.08
+    eco: 2735 nets to route again
+
+The setup repair started at -0.539 ns on 167 endpoints and met in 25
+resizes and 12 buffers (signoff-10's began at -3.645 ns). No gate needed a
+buffer in the ECO, since the tree step had already placed them.
+
+The rest of signoff-11 (the ECO's routing, the flow's report and sign-off)
+had not ended when this record was written.
