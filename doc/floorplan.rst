@@ -163,6 +163,16 @@ Clock wires cannot cross the keep-out below TopMetal1, so they go around
 it. With obstruction awareness the tree builder moved such branch points
 itself and read 0.4 ns more insertion (median 4.31 against 3.93 ns slow).
 
+The kit's clock gates come in one size, and the tree builder puts a gated
+tree's root buffer at the centre of that tree's sinks, 200 to 400 um from
+the group gate (on the routed database of run signoff-8 group 1's gate
+drove 0.372 pF and 2.81 ns of slew at the slow corner). After the tree,
+every clock gate whose farthest load lies over 100 um away gets an
+``sg13g2_buf_16`` beside it, which takes the wire; the gate's own net keeps
+its name, ``clk_grp[g]`` for group g, which the test modes' constraints
+look up (``clock_balance::buffer_gates``). On the tree of 0799f28 the four
+group gates and the orthogonalization datapath's gate got one each.
+
 The cluster limit holds at the leaves only. Where all of a small tree's
 leaf buffers lie within one buffer distance, the tree builder drives them
 from the root buffer alone. On the tree of 88dc1e6 the APB registers' root
@@ -240,7 +250,13 @@ rail stack and a stretched macro strap with its own cuts, which merged into
 the TopVia1 bars of run signoff-3 (46 TV1.a and 63 TV1.b markers beside
 ``u_endm[0]`` and the east lane banks). The SRAM grid's TopVia1 cuts also
 follow the two-row pattern of the spread grid, so no crossing carries two
-patterns (run record ``drc_grid.rst``). The Metal5 straps are a grid of their own in
+patterns (run record ``drc_grid.rst``). pdngen also drops the rail stack on
+a TopMetal1 strap that merely crosses the side halo's edge, where the stack
+itself would stand on the rail; the grid hook copies the stack of the same
+rail from its nearest complete crossing into each such place where the
+rail covers it and no other net or macro lies within 1 um (42 stacks on the
+floorplan of signoff-8; without them a row end beside lane bank 2 hung
+52 um from its last stack and carried the worst shift drop). The Metal5 straps are a grid of their own in
 ``pdn.tcl``, because ``pdngen`` takes a Metal5 strap in the rails' grid for
 a layer that the rails must reach and stops (run ``grid_trials.rst``).
 
