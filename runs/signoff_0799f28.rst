@@ -258,5 +258,14 @@ The setup repair started at -0.539 ns on 167 endpoints and met in 25
 resizes and 12 buffers (signoff-10's began at -3.645 ns). No gate needed a
 buffer in the ECO, since the tree step had already placed them.
 
-The rest of signoff-11 (the ECO's routing, the flow's report and sign-off)
-had not ended when this record was written.
+Its ECO routing then read 54 antenna violations after the first route
+and 2 after the first repair round; the third round was still routing at
+20:47 UTC, 2 h 10 min after the ECO began on six threads, when the session
+ended and the run was stopped. Signoff-11 has no sign-off.
+
+Stage times for a whole run of this flow, from the runs above and not
+measured as one run: synthesis 4.3 minutes, floorplan 0.7 and placement
+14.6 (signoff-7, 12 threads), tree 18 to 23, global route 13.5, detailed
+route 74 (12 threads) to 115 (6 threads), finish 10, sign-off's parasitics
+step (about 40 minutes without ``-j``), the ECO 94 (8 threads) to over 130
+(6 threads), sign-off 79 (signoff-10): about six hours on 12 threads.

@@ -50,8 +50,9 @@ no routed run has that grid yet.
 Commit 97f98e5 stops the timing repair at global route. Run `signoff-11`
 (trial commit 97efaf5, the same flow) took 13.5 minutes at global route
 against 2 hours 14 minutes on signoff-8, routed with no violation, and its
-ECO reached +0.10 ns setup and +0.08 ns hold in its own session; its
-sign-off was still running when this was written.
+ECO reached +0.10 ns setup and +0.08 ns hold in its own session; the run
+was stopped with the session during the ECO's last antenna round, so it
+has no sign-off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -110,9 +111,9 @@ Done in this pass, each with its run record:
 What is open, in order of work:
 
 - A whole `make signoff` from a clean checkout at one commit. With global
-  route at about 14 minutes the flow should fit a working day; this is an
-  estimate from the stage times of signoff-8 and signoff-11, not a
-  measured run.
+  route at about 14 minutes the stage times of signoff-7, signoff-8,
+  signoff-10 and signoff-11 add up to about six hours on 12 threads; this is
+  an estimate, not a measured run, and the ECO is its longest step.
 - Skew: on sign-off's parasitics the routed tree spreads 1.3 ns before the
   ECO's balance and 0.98 ns after it, where the tree step left 0.21 ns on
   the placement estimate. Both ends lie in the active-set unit, whose
