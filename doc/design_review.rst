@@ -221,6 +221,10 @@ Second review of the plan
        balance on global routes (9f9f149) made it worse (1.13 ns) and was
        taken out.
      - ``make skew`` on runs signoff-1 (0.953 ns) and signoff-3 (1.073 ns).
+       Those figures came from a SPEF read without its divider, which left
+       the tree builder's clock nets without parasitics; read whole, the
+       database of signoff-10 spreads clk by 0.510 ns
+       (``runs/spef_divider.rst``).
    * - R3-4
      - The flow repaired to wire estimates that read long nets 1.16 to 1.20
        times short of the extraction, and sign-off's slow corner adds 12%,

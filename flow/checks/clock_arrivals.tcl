@@ -12,7 +12,8 @@ read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  source flow/extracted_parasitics.tcl
+  read_extracted_parasitics $::env(SPEF)
   puts "parasitics extracted $::env(SPEF)"
 } else {
   estimate_parasitics -placement

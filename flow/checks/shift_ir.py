@@ -44,6 +44,12 @@ def main():
         result = subprocess.run(["openroad", "-no_init", "-threads", "4", "-exit", "flow/checks/shift_ir.tcl"],
                                 stdout=out, stderr=subprocess.STDOUT, env=env, timeout=7200)
     text = log.read_text().splitlines()
+    # A SPEF line that names an object the database lacks leaves that net
+    # without parasitics, and its power with them
+    unread = [line for line in text if line.startswith(("[WARNING STA-1648]", "[WARNING STA-1650]"))]
+    if unread:
+        print(f"FAIL  {len(unread)} SPEF lines name objects missing from the database (first: {unread[0]}), log {log}")
+        return 1
     if result.returncode != 0 or "shift_ir: done" not in text:
         errors = [line for line in text if "ERROR" in line or line.startswith("Error")]
         print(f"FAIL  session stopped with code {result.returncode} ({'; '.join(errors[-2:]) or 'no error line'}), log {log}")

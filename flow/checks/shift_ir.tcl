@@ -14,7 +14,8 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  source flow/extracted_parasitics.tcl
+  read_extracted_parasitics $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } else {
   estimate_parasitics -placement

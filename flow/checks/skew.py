@@ -100,6 +100,14 @@ def main():
                 srams.append(match)
             elif line == "clock_arrivals: done":
                 finished = True
+        # A SPEF line that names an object the database lacks leaves that
+        # net without parasitics, so the arrivals are not the extracted ones
+        unread = [line for line in text if line.startswith(("[WARNING STA-1648]", "[WARNING STA-1650]"))]
+        if unread:
+            print(f"FAIL  {mode} {corner}: {len(unread)} SPEF lines name objects missing from the database "
+                  f"(first: {unread[0]}), log {log}")
+            failures.append(f"{mode} {corner} parasitics")
+            continue
         if status != 0 or not finished:
             errors = [line for line in text if "ERROR" in line or line.startswith("Error")]
             print(f"FAIL  {mode} {corner}: session stopped with code {status} ({'; '.join(errors[-2:]) or 'no error line'}), log {log}")

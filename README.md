@@ -39,10 +39,18 @@ came from signoff-7 at 50b310d with the same inputs). It ended
   needed (clock slew 66.6 ps, port register skew 0.129 ns); the row is
   removed.
 
+The rows of the first two are removed for the next run, whose flow no
+longer inserts delay cells at global route; they come back with that
+run's figures if it misses.
+
 Of the project's checks on that database, layout (utilization 53.99%),
-hold buffers (4.40%), scan simulation and wells pass; skew fails (clk
-0.980 ns slow against 0.6 ns, both ends in the active-set unit), and shift
-IR fails on signoff-8's grid (VDD 2.103% against 1.6%). The grid of
+hold buffers (4.40%), scan simulation and wells pass, and shift IR fails on
+signoff-8's grid (VDD 2.103% against 1.6%). Skew passes (clk 0.510 ns slow
+against 0.6 ns) with the check of this commit; the check that ran in
+signoff-10 read sign-off's SPEF without its divider, left 2,298 loaded
+nets, most of them clock nets, without parasitics, and read 0.980 ns
+(`runs/spef_divider.rst`). The shift IR check read the SPEF the same way,
+so its figures below leave those nets' wire capacitance out of the power. The grid of
 1c38273 puts back the 42 rail stacks whose absence caused the drop, and on
 the same database the drop then reads 1.577% (`runs/shift_ir_rail_stacks.rst`);
 no routed run has that grid yet.
@@ -68,8 +76,8 @@ has no sign-off.
 | slew, capacitance, fanout | Liberty limits | slew over at 2 pins (2.536 ns against 2.507); capacitance and fanout met | signoff-10, 0799f28 |
 | clock slew | 150 ps | 66.6 ps worst | signoff-10, 0799f28 |
 | port register skew in clk | 0.5 ns | 0.129 ns | signoff-10, 0799f28 |
-| skew in `clk` and each shift group, every sink, extracted (project check) | 0.6 ns | clk 0.980 ns slow, 0.702 typ, 0.573 fast; scan_clk2 the same; other groups 0.135 to 0.552 ns | signoff-10, 0799f28 |
-| clock insertion, slow, extracted | | sign-off's clock latency figure 4.959 ns (scan_clk2); clk sinks 4.336 to 5.316 ns in the project's skew check | signoff-10, 0799f28 |
+| skew in `clk` and each shift group, every sink, extracted (project check) | 0.6 ns | clk 0.510 ns slow, 0.368 typ, 0.334 fast; shift groups 0.153 to 0.423 ns | database of signoff-10, 0799f28, check of `runs/spef_divider.rst` |
+| clock insertion, slow, extracted | | sign-off's clock latency figure 4.959 ns (scan_clk2); clk sinks 4.910 to 5.420 ns in the project's skew check | database of signoff-10, 0799f28, check of `runs/spef_divider.rst` |
 | equivalence, structure, crossings, gate-level simulation, SDC, constraints, exceptions | pass | pass | signoff-10, 0799f28 |
 | netlist against RTL (rtl) | proved | passes; 10 of 32,984 compare points rest on 20,000 random cycles | signoff-10, 0799f28 |
 | routing, antennas, grid, macros, placement | clean | clean (0 router violations, 6,947,603 um of wire) | signoff-10, 0799f28 |
@@ -114,10 +122,8 @@ What is open, in order of work:
   route at about 14 minutes the stage times of signoff-7, signoff-8,
   signoff-10 and signoff-11 add up to about six hours on 12 threads; this is
   an estimate, not a measured run, and the ECO is its longest step.
-- Skew: on sign-off's parasitics the routed tree spreads 1.3 ns before the
-  ECO's balance and 0.98 ns after it, where the tree step left 0.21 ns on
-  the placement estimate. Both ends lie in the active-set unit, whose
-  registers spread over most of the die; no region or guide has been tried.
+- Shift IR: no figure yet on a routed grid with the rail stacks, read with
+  the whole of the extracted parasitics.
 - The ECO's balance costs about 1.3 ns of setup before its repair
   (measured on signoff-8's base), and the clock network takes 43.5 of
   79.2 mW.
