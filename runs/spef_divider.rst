@@ -122,7 +122,11 @@ Consequences
   divider and stand.
 - The shift IR figures from the check (2.100% and 2.103% on signoff-8's
   grid, 1.577% with the rail stacks of 1c38273) left the wire capacitance
-  of 2,298 nets, most of them clock nets, out of the shift power, so they
-  are low by an amount not measured here. The next routed run measures the
-  drop with the corrected reading.
+  of 2,298 nets, most of them clock nets, out of the shift power. The
+  corrected check, run by ``make views`` (``VIEWS=build/views_s10``) on
+  signoff-10's database with sign-off's typical SPEF, reads 149.00 mW and
+  VDD 2.108% (2.635% at 1.25 times), VSS 1.480%, worst node unchanged at
+  (1,232.2, 34.0) um: 0.005 points above the 2.103% of the old reading, so
+  the old figures hold to that amount. The rail-stack probe was not run
+  again.
 - Signoff-10 had no skew miss; its pending row is removed.
