@@ -97,8 +97,11 @@ eco: gds
 # sign-off's parasitics. Every step runs even after a failure, and the target
 # fails if any did.
 SIGNOFF_OUT = build/signoff/full
-# chains runs as the first step of scan-sim
-PROJECT_CHECKS = layout-check holdbuf shift-ir scan-sim wells
+# chains runs as the first step of scan-sim. Skew and shift IR wait for
+# sign-off's parasitics: the flow's own 6_final.spef is written with '/' as
+# its divider, which the tree builder's net names also hold, so it cannot be
+# read back into the flat database (runs/signoff_9dfb832.rst).
+PROJECT_CHECKS = layout-check holdbuf scan-sim wells
 .PHONY: signoff
 signoff: eco
 	mkdir -p build/signoff
@@ -111,9 +114,13 @@ signoff: eco
 	done; \
 	wait $$signoff_pid || status=1; \
 	tail -n 60 build/signoff/full.log; \
+	$(MAKE) --no-print-directory shift-ir WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef > build/signoff/shift-ir.log 2>&1 & shift_ir_pid=$$!; \
 	$(MAKE) --no-print-directory skew WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final \
 	  SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics > build/signoff/skew.log 2>&1 || status=1; \
 	tail -n 30 build/signoff/skew.log; \
+	wait $$shift_ir_pid || { status=1; echo "shift-ir: FAIL"; }; \
+	tail -n 15 build/signoff/shift-ir.log; \
 	for entry in $$pids; do \
 	  check=$${entry%%:*}; \
 	  wait $${entry##*:} || { status=1; echo "$$check: FAIL"; }; \

@@ -217,14 +217,17 @@ Second review of the plan
      - The tree is balanced on the placement estimate, so the routed clock
        wires spread ``clk`` by 0.953 ns against 0.6 ns.
      - serious
-     - Open: balance again on global-route or extracted parasitics. A
-       balance on global routes (9f9f149) made it worse (1.13 ns) and was
-       taken out.
+     - Closed on run signoff-12: the ECO balances on sign-off's extracted
+       parasitics of the routed base, and the check, reading the SPEF
+       whole, gives clk 0.443 ns slow, 0.246 typical, 0.194 fast. A
+       balance on global routes (9f9f149) had made it worse (1.13 ns) and
+       was taken out.
      - ``make skew`` on runs signoff-1 (0.953 ns) and signoff-3 (1.073 ns).
        Those figures came from a SPEF read without its divider, which left
        the tree builder's clock nets without parasitics; read whole, the
        database of signoff-10 spreads clk by 0.510 ns
-       (``runs/spef_divider.rst``).
+       (``runs/spef_divider.rst``), and that of signoff-12 by 0.443 ns
+       (``runs/signoff_9dfb832.rst``).
    * - R3-4
      - The flow repaired to wire estimates that read long nets 1.16 to 1.20
        times short of the extraction, and sign-off's slow corner adds 12%,

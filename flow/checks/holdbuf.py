@@ -9,9 +9,12 @@ import traceback
 import odb
 
 # repair_timing names every cell that it inserts for hold "hold<N>", in the
-# module of the load. RTL registers called hold[...] exist too, so the leaf
-# name must match exactly.
-HOLD_CELL = re.compile(r"^hold\d+$")
+# module of the load. The flow's own test-mode hold delay cells are
+# "test_hold_<N>" (after the tree, flow/cts/balance.tcl) and
+# "eco_test_hold<N>" (in the ECO, flow/eco/repair.tcl); on run signoff-12
+# these were 849 of 1,383 hold cells, which the check had left out. RTL
+# registers called hold[...] exist too, so the leaf name must match exactly.
+HOLD_CELL = re.compile(r"^(hold\d+|test_hold_\d+|eco_test_hold\d+)$")
 REPAIR_LINE = re.compile(r"\[INFO RSZ-00(32|33)\] (Inserted (\d+) hold buffers|No hold violations found)")
 
 
