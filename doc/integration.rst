@@ -7,9 +7,10 @@ and south edges, and it leaves a 250 um square hole for the chip's process
 and temperature monitor. The block uses no layer above TopMetal1, so the
 chip's TopMetal2 can run anywhere over it. The outline is 1.4:1, 2,730 x
 1,950 um, sized from the standard-cell area measured on the routed database
-of run signoff-1 (Floorplan, section Outline). It joins the locked targets
-at RTL freeze, so the chip floorplan should treat it as provisional until
-then.
+of run signoff-1 (Floorplan, section Outline), and it is a locked target
+since RTL freeze. Release 1.0 (commit 9dfb832, run signoff-12) is not signed
+off: sign-off failed on the capacitance of one pin, and passed every other
+check (README, section Status).
 
 Hand-off views
 --------------
@@ -169,46 +170,64 @@ records.
 What was run
 ~~~~~~~~~~~~
 
-No routed database of the present flow existed when the view scripts were
-written, so they were run on the placed database (``3_place``) and the
-database after the clock tree (``4_cts``) of the flow at commit cac91f7, with
-the placement estimate written as SPEF in place of sign-off's extraction.
+The views of release 1.0 were built from the final (ECO) database of run
+signoff-12 (commit 9dfb832) and its sign-off output, by ``make -j5 views
+NUM_CORES=1 FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/full`` in the
+checkout of that run, in about 25 minutes. ``views.txt`` read ``views: PASS``
+with these lines (shortened):
 
-================================  ===========  ===============================
-view                              database     result
-================================  ===========  ===============================
-layout picture, pin order view    both         built, 88 kB and 17 kB
-LEF abstract                      3_place      193 pins, 2,730 x 1,950 um
-netlist and chain definition      both         16 chains of 642 to 643 flops,
-                                               3 lockup latches, all 10,273
-                                               scan flops (netlist written
-                                               from the database)
-GDS                               3_place      merged by the flow's klayout
-                                               step from that database's DEF,
-                                               14 SRAMs with their layout
-timing, ``func`` slow             4_cts        setup -0.384 ns (97 endpoints),
-                                               hold 0.040 ns
-timing, ``capture`` slow          4_cts        setup -0.384 ns (93 endpoints),
-                                               hold 0.052 ns
-timing, ``shift`` fast            4_cts        built, but on the slow
-                                               estimate, so no figure stands
-Liberty, slow                     3_place      built
-IR, scan shift                    3_place      VDD 1.645%, VSS 1.525% at 1.25
-                                               times, 152.0 mW
-================================  ===========  ===============================
+================================  ==========================================
+view                              result
+================================  ==========================================
+sign-off run                      sign-off 1.6d read this database (SHA-256
+                                  among its inputs), verdict FAIL
+GDS                               784,212 cells placed as in the database,
+                                  4 SRAM masters with their layout
+netlist                           120,954 instances as in the database
+                                  (physical-only cells aside)
+scan chains                       16 chains, 642 to 643 flops, 3 lockup
+                                  latches, all 10,273 scan flops
+LEF                               2,730 x 1,950 um, 193 pins
+pins and keep-out                 191 signal pins, 5 taps per rail,
+                                  keep-out (967.0, 557.5) to (1,217.0,
+                                  807.5) um on Metal1 to Metal5
+IR, unmixing                      78.95 mW; at 1.25 times VDD 0.512%,
+                                  VSS 0.636% (limit 2%)
+IR, scan shift                    145.00 mW; at 1.25 times VDD 1.966%,
+                                  VSS 1.825% (limit 2%)
+timing ``func`` slow, fast        setup +0.086 / +2.693 ns, hold +0.096 /
+                                  +0.028 ns
+timing ``shift`` slow, fast       setup +0.085 / +3.631 ns, hold +0.096 /
+                                  +0.028 ns
+timing ``capture`` slow, fast     setup +0.085 / +3.631 ns, hold +0.096 /
+                                  +0.028 ns
+Liberty, SPEF                     slow, typical and fast; 240 timing groups
+                                  each; 120,600 nets in each SPEF, as many
+                                  as the database routes
+SDC                               ``func``, ``shift``, ``capture``
+================================  ==========================================
 
-These figures are of unrouted databases and say nothing about the released
-block. The check was seen to fail on an empty LEF, on a pin order view of
-the global placement, on a timing report without its port budget section,
-on the netlist, chain definition and GDS of ``3_place`` held against
-``4_cts``, on a GDS whose SRAM cells were emptied, and on a ``report.json``
-that lists another database. The unmixing IR report has only been run on a
-hand-written ``report.json`` in the format of sign-off's, so it is untested
-on sign-off's own output. The views of a routed database (GDS with routing,
-the final netlist, sign-off's SPEF, the fast and typical Liberty models and
-every timing report on extracted parasitics) were not built. Note also that
-the LEF and Liberty checks cannot tell two stages of one floorplan apart,
-because their names, size and pins are the same.
+The timing figures agree with sign-off's (setup +0.0854 ns, hold +0.028
+ns). The views describe a block that is not signed off: sign-off failed on
+one pin's capacitance (303.4 fF against 300 fF at the slow corner, see the
+README), which moves no timing figure above by itself.
+
+Before that, the same target was run on the ECO database of run signoff-10
+(commit 0799f28, build folder ``build/views_s10``), where the timing
+sessions first stopped with 2,298 loaded nets without parasitics: the
+scripts then read sign-off's SPEF without its divider. They now read it with
+the divider of its header and stop on any loaded net left without
+parasitics (``flow/extracted_parasitics.tcl``). Earlier still, the view
+scripts were run on unrouted databases of commit cac91f7, and the check was
+seen to fail on an empty LEF, on a pin order view of the global placement,
+on a timing report without its port budget section, on the netlist, chain
+definition and GDS of ``3_place`` held against ``4_cts``, on a GDS whose
+SRAM cells were emptied, and on a ``report.json`` that lists another
+database. The LEF and Liberty checks cannot tell two stages of one
+floorplan apart, because their names, size and pins are the same.
+
+The views themselves are build results and are not in the repository;
+``make views`` rebuilds them from the database of a ``make signoff``.
 
 Pins
 ----
@@ -302,10 +321,11 @@ unmixing and scan shift with random fill. Sign-off holds the unmixing workload
 to 1.6% at its own power, and ``make shift-ir`` holds scan shift to the
 same. The chip must hold the drop from its pads to the taps within what is
 left of its own budget, at the tap currents of the block's IR report. On the
-routed database of run signoff-3 scan shift with random fill is the heavier
-workload (148.0 mW against 81.3 mW for unmixing), with a drop of VDD 1.317%
-and VSS 1.327% at its own power (1.646% and 1.658% at 1.25 times); the tap
-currents are in its IR report.
+routed database of release 1.0 (run signoff-12) scan shift with random fill
+is the heavier workload (145.0 mW against 78.95 mW for unmixing), with a
+drop of VDD 1.573% and VSS 1.460% at its own power (1.966% and 1.825% at
+1.25 times); VDD keeps 0.03 points of margin. The tap currents are in its IR
+report.
 
 Clocks and resets
 -----------------
@@ -372,4 +392,5 @@ Not yet available
   -bloat_occupied_layers`` obstructs Metal1 to TopMetal1 over the whole
   outline, the keep-out included, so in this view the chip's router sees no
   way down to the monitor between the block's TopMetal1 straps.
-- A fixed outline: it joins the locked targets only at RTL freeze.
+- A signed-off database: release 1.0 misses one pin's capacitance limit
+  by 3.4 fF at the slow corner.
