@@ -197,3 +197,26 @@ Picture
 
 ``runs/signoff_9dfb832.png``: the ECO database, cells coloured by unit,
 with the SRAMs, the keep-out, the pins and the supply taps.
+
+Hand-off views
+--------------
+
+``make -j5 views NUM_CORES=1 FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/full``
+in the run's checkout, after the run, about 25 minutes (``views.txt``,
+shortened)::
+
+    PASS  sign-off run         sign-off 1.6d read this database (SHA-256 among its inputs), verdict FAIL
+    PASS  GDS                  784212 cells placed as in the database, 4 SRAM masters with their layout
+    PASS  scan chains          16 chains, 642 to 643 flops, 3 lockup latches, all 10273 scan flops of the database
+    PASS  LEF                  MACRO emu_engine 2730 x 1950 um, 193 pins
+    PASS  IR unmixing          78.95 mW, VDD 0.512% at 1.25 times PASS, VSS 0.636% at 1.25 times PASS
+    PASS  IR scan shift        145.00 mW, VDD 1.966% at 1.25 times PASS, VSS 1.825% at 1.25 times PASS
+    PASS  timing func slow     setup 0.086 ns (0 endpoints), hold 0.096 ns (0 endpoints)
+    PASS  timing func fast     setup 2.693 ns (0 endpoints), hold 0.028 ns (0 endpoints)
+    PASS  timing shift slow    setup 0.085 ns (0 endpoints), hold 0.096 ns (0 endpoints)
+    PASS  timing capture fast  setup 3.631 ns (0 endpoints), hold 0.028 ns (0 endpoints)
+    PASS  SPEF slow            *DESIGN emu_engine, 120600 nets (120600 routed in the database)
+    views: PASS, list in build/views/eco/views.txt
+
+The scan-shift IR view is the same check as the by-hand run above (same
+database, SPEF and script), and gives the same figures.
