@@ -88,9 +88,29 @@ wire, with the flop's pin 303.4 fF. The driver is the same cell at the same
 place in both databases, so the ECO's rerouting lengthened the net by about
 16 fF. The ECO runs ``repair_design -cap_margin 20`` twice; on sign-off's
 extraction of the base (283 fF) a 20% margin should have flagged the pin,
-and the log does not show whether it was seen. This is not traced. The
-fix in view is a scripted electrical round on the routed ECO database, on
-sign-off's parasitics of that database; it has not been written or run.
+and the log does not show whether it was seen. This is not traced.
+
+A probe session after the run (slow Liberty, the ECO's renaming of
+escaped names, sign-off's slow SPEF read with ``flow/extracted_parasitics.tcl``,
+``report_net`` and ``report_check_types -max_capacitance``) read:
+
+===========================  ==================  ==================
+``u_aset/mac_coef[104]``     base database       ECO database
+===========================  ==================  ==================
+wire capacitance             282.7 fF            300.8 fF
+with the flop's pin          285.3 fF            303.4 fF
+capacitance misses (300 fF)  54 pins             this pin only
+===========================  ==================  ==================
+
+The driver stands at (1,253, 1,109) um and its one load,
+``u_aset/g_mac[6].u_mac/operand_coef[8]``, at (1,257, 667) um: a 442 um
+run that the base extraction gives 0.64 fF a micron. The 54 misses on the
+base database are what the ECO's repair starts from; all of them but this
+one, which was under the limit there, are gone after it. A plausible cause,
+not shown, is that ``repair_design`` judged this net on a Steiner estimate
+of the 442 um run rather than on its extracted 285 fF. The fix in view is a
+scripted electrical round on the routed ECO database, on sign-off's
+parasitics of that database; it has not been written or run.
 
 Project checks on the same database
 -----------------------------------
