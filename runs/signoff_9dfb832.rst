@@ -105,8 +105,8 @@ capacitance misses (300 fF)  54 pins             this pin only
 The driver stands at (1,253, 1,109) um and its one load,
 ``u_aset/g_mac[6].u_mac/operand_coef[8]``, at (1,257, 667) um: a 442 um
 run that the base extraction gives 0.64 fF a micron. The 54 misses on the
-base database are what the ECO's repair starts from; all of them but this
-one, which was under the limit there, are gone after it. A plausible cause,
+base database are what the ECO's repair starts from, and none of them is
+left after it; this pin, under the limit there, is the only miss after. A plausible cause,
 not shown, is that ``repair_design`` judged this net on a Steiner estimate
 of the 442 um run rather than on its extracted 285 fF. The fix in view is a
 scripted electrical round on the routed ECO database, on sign-off's

@@ -45,7 +45,7 @@ it read the flow's own SPEF, which cannot be read back into the flat
 database; run by hand on sign-off's typical SPEF it passes (VDD 1.573%,
 1.966% at 1.25 times). Hold buffers passed there at 0.48%, but that count
 left out the flow's test-mode delay cells; counted with them (the check of
-the next commit, by hand) the figure is 1.16%. Both checks are mended in
+commit 670ed72, by hand) the figure is 1.16%. Both checks are mended in
 `make signoff` after the release commit.
 
 | target | specification | measured | run and commit |
@@ -70,7 +70,7 @@ the next commit, by hand) the figure is 1.16%. Both checks are mended in
 | DRC and LVS | clean | clean (the kit's extra rules and density not run, as sign-off notes) | signoff-12, 9dfb832 |
 | static IR drop, unmixing workload | 1.6% per rail at its own power | VSS 0.508%, VDD 0.410% at 78.9 mW | signoff-12, 9dfb832 |
 | static IR drop, scan shift with random fill (project check) | 1.6% at its own power (2% at 1.25 times) | VDD 1.573% (1.966%), VSS 1.460% (1.825%) at 145.0 mW | database of signoff-12, check of 9dfb832 run by hand on sign-off's typical SPEF |
-| hold buffers (project check) | under 10% of cell area | 1.16% (1,383 cells, test-mode delay cells included) | database of signoff-12, check of the commit after 9dfb832, by hand |
+| hold buffers (project check) | under 10% of cell area | 1.16% (1,383 cells, test-mode delay cells included) | database of signoff-12, check of 670ed72, by hand |
 | utilization over core less keep-out (project check) | 53% within 1 point | 52.27% | signoff-12, 9dfb832 |
 | outline | 1.4:1, at most 5,323,500 um2 | 2,730 x 1,950 um (1.400), 5,323,500 um2 | signoff-12, 9dfb832 |
 | standard-cell area, placed cells | | 1,811,062 um2, 121,442 cells | signoff-12, 9dfb832 |
