@@ -139,7 +139,7 @@ Project checks on the same database
      - PASS, 0.48%: but this counted only the ``hold<N>`` cells of
        ``repair_timing`` (534), and left out the flow's own test-mode delay
        cells (84 ``test_hold_<N>`` after the tree, 765 ``eco_test_hold<N>``
-       in the ECO). With those counted (check of the next commit, run by
+       in the ECO). With those counted (check of commit 670ed72, run by
        hand): 1.16%, 1,383 cells, 21,043 um2; with ``--limit-pct 1.0`` the
        same check fails, as it must.
    * - layout
@@ -151,7 +151,7 @@ Project checks on the same database
      - PASS, no marker
 
 The shift IR target of ``make signoff`` now runs after sign-off on its
-typical SPEF, beside skew (next commit).
+typical SPEF, beside skew (commit 670ed72).
 
 Stage times, 12 threads
 -----------------------
