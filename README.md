@@ -152,6 +152,8 @@ signed off.
     make gds               # the flow to GDS
     make eco               # repair on the routed database, as the variant eco
     make signoff           # the flow to GDS, sign-off and the project's layout checks
+    make -j4 views NUM_CORES=1 FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/full
+                           # the hand-off views of that database, checked
     signoff run signoff/emu_engine.toml --only lock,design,bench
 
 `.ci/run` installs what CI needs and calls `make ci`.
