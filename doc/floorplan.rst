@@ -30,7 +30,9 @@ The core is snapped to the site grid, (15.36, 15.12) to (2,714.88,
 of the core less the keep-out. The earlier outline, 2,751 x 1,965 um, came
 from the area at the floorplan of 98e33f7 plus 15% and gave 51.19% on
 signoff-1. Sign-off's own figure counts the whole core and reads about 0.6
-points lower.
+points lower. On release 1.0 (run signoff-12, commit 9dfb832) the placed
+cells take 1,811,062 um2 and utilization is 52.27% (sign-off's figure
+51.64%).
 
 Because the outline is sized for the finished block, ``flow/check_floorplan.py``
 judges utilization only on a database with a clock tree. On a placed
@@ -280,5 +282,7 @@ south  30% and 70%                      10%, 50% and 90%
 With the grid rebuilt on the routed database of run signoff-1, the static
 drop in scan shift fell from 2.59% (VDD) and 1.67% (VSS) to 1.01% and
 1.29%, and the unmixing drop that sign-off reads from 1.36% and 0.66% to
-0.45% and 0.47%. The routed figures of the current grid are in the run
-records.
+0.45% and 0.47%. On release 1.0 (run signoff-12), with the rail stacks
+that the grid hook puts back beside the SRAMs, scan shift drops VDD 1.573%
+and VSS 1.460% at its own power (1.966% and 1.825% at 1.25 times), and
+unmixing VDD 0.410% and VSS 0.508% in sign-off (``runs/signoff_9dfb832.rst``).

@@ -173,7 +173,10 @@ for another L + 10 cycles. The run passes when:
   equal values.
 
 On the final netlist of run signoff-1 all sixteen chains passed, and the
-netlist with two flops of chain 0 exchanged failed as it must.
+netlist with two flops of chain 0 exchanged failed as it must. On the final
+netlist of release 1.0 (run signoff-12) the simulation passed again, and
+the netlist with two flops exchanged and both bad inputs below failed as
+they must.
 
 Two bad inputs are part of the test, each made from the stitched database by
 ``tests/scan/rewire.py``. In one, the last flop of a group 0 chain is moved
