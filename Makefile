@@ -92,6 +92,27 @@ eco: gds
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ORFS_ECO) do-6_report do-gds
 
+# Electrical round on the ECO database, as the variant electrical: sign-off's
+# parasitics of the ECO database, slew and capacitance misses mended by
+# sizing or buffering their drivers, the changed nets routed again, then the
+# flow's report and GDS. The ECO judges the nets that it reroutes on an
+# estimate; on run signoff-12 one of them came out 3.4 fF over its limit.
+ELECTRICAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/emu_engine/electrical
+ELECTRICAL_PARASITICS = build/signoff/electrical_parasitics
+ORFS_ELECTRICAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+       WORK_HOME=$(WORK_HOME) FLOW_VARIANT=electrical NUM_CORES=$(NUM_CORES)
+.PHONY: electrical
+electrical: eco
+	signoff run signoff/emu_engine.toml -j $(NUM_CORES) --only parasitics -D work=$(WORK_HOME) -D variant=eco \
+	  --out $(ELECTRICAL_PARASITICS)
+	mkdir -p $(ELECTRICAL_RESULTS)
+	$(ORFS_ELECTRICAL) run RUN_SCRIPT=flow/eco/electrical.tcl RUN_LOG_NAME_STEM=6_electrical ECO_ODB=$(ECO_RESULTS)/6_final.odb \
+	  ECO_SLOW_SPEF=$(ELECTRICAL_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  ECO_FAST_SPEF=$(ELECTRICAL_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	cp $(ELECTRICAL_RESULTS)/6_1_fill.sdc $(ELECTRICAL_RESULTS)/6_final.sdc
+	cp $(RESULTS)/scan_chains.txt $(ELECTRICAL_RESULTS)/scan_chains.txt
+	$(ORFS_ELECTRICAL) do-6_report do-gds
+
 # Whole sign-off from a clean checkout: the flow to GDS with the ECO, the
 # sign-off command, and the project's own checks beside it. Skew waits for
 # sign-off's parasitics. Every step runs even after a failure, and the target
@@ -103,20 +124,21 @@ SIGNOFF_OUT = build/signoff/full
 # read back into the flat database (runs/signoff_9dfb832.rst).
 PROJECT_CHECKS = layout-check holdbuf scan-sim wells
 .PHONY: signoff
-signoff: eco
+FINAL_VARIANT = electrical
+signoff: electrical
 	mkdir -p build/signoff
 	status=0; pids=""; \
-	signoff run signoff/emu_engine.toml -j $(NUM_CORES) -D work=$(WORK_HOME) -D variant=eco --record --out $(SIGNOFF_OUT) \
+	signoff run signoff/emu_engine.toml -j $(NUM_CORES) -D work=$(WORK_HOME) -D variant=$(FINAL_VARIANT) --record --out $(SIGNOFF_OUT) \
 	  > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final \
+	  $(MAKE) --no-print-directory $$check WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FINAL_VARIANT) STAGE=6_final \
 	    > build/signoff/$$check.log 2>&1 & pids="$$pids $$check:$$!"; \
 	done; \
 	wait $$signoff_pid || status=1; \
 	tail -n 60 build/signoff/full.log; \
-	$(MAKE) --no-print-directory shift-ir WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final \
+	$(MAKE) --no-print-directory shift-ir WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FINAL_VARIANT) STAGE=6_final \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef > build/signoff/shift-ir.log 2>&1 & shift_ir_pid=$$!; \
-	$(MAKE) --no-print-directory skew WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco STAGE=6_final \
+	$(MAKE) --no-print-directory skew WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FINAL_VARIANT) STAGE=6_final \
 	  SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics > build/signoff/skew.log 2>&1 || status=1; \
 	tail -n 30 build/signoff/skew.log; \
 	wait $$shift_ir_pid || { status=1; echo "shift-ir: FAIL"; }; \

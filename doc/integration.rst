@@ -17,10 +17,14 @@ Hand-off views
 
 Everything that chip integration receives is built from the final database of
 one flow variant and from the sign-off run on that database. After ``make
-signoff`` (ECO variant, sign-off output in ``build/signoff/full``) the views
-are gathered in ``build/views/eco/`` by::
+signoff`` (sign-off output in ``build/signoff/full``) the views are gathered
+in ``build/views/VARIANT/`` by::
 
-    make -j4 views NUM_CORES=1 FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/full
+    make -j4 views NUM_CORES=1 FLOW_VARIANT=electrical SIGNOFF_OUT=build/signoff/full
+
+``make signoff`` signs off the variant ``electrical``, the ECO database after
+its electrical round (``runs/electrical_round.rst``). Release 1.0 predates
+that round, and its views are of the variant ``eco``.
 
 Each OpenROAD session loads one corner on one thread, so four of them run
 side by side, and the scan shift IR session takes four threads of its own.

@@ -11,7 +11,8 @@ image:
 	  --image $(WORK_HOME)/$(FLOW_VARIANT)_$(STAGE).png --title "$(IMAGE_TITLE)"
 
 # Views in build/views/VARIANT, from the final database and the sign-off run
-# on it (make -j4 views NUM_CORES=1 FLOW_VARIANT=eco). Every OpenROAD session
+# on it (make -j4 views NUM_CORES=1 FLOW_VARIANT=electrical, the variant that
+# make signoff signs off; release 1.0 used FLOW_VARIANT=eco). Every OpenROAD session
 # loads one corner, because with several loaded the fast view takes the slow
 # corner's clock-to-output.
 VIEWS = build/views/$(FLOW_VARIANT)

@@ -28,9 +28,17 @@ one miss, and every other sign-off check passed:
 - capacitance 303.4 fF against 300 fF at one pin, `u_aset/_19750_/X` (an
   `sg13g2_a21o_1` driving one scan flop over a long net), in every mode at
   the slow corner. The ECO's rerouting lengthened that net from 283 to 301
-  fF of wire; why the ECO's electrical repair left it is not traced, and no
-  electrical round on the routed ECO database exists yet. The row is in
-  `signoff/pending`.
+  fF of wire; why the ECO's electrical repair left it is not traced.
+
+An electrical round on the routed ECO database, on sign-off's extraction of
+that database, now follows the ECO in `make signoff` (`make electrical`,
+`runs/electrical_round.rst`). Tried on signoff-12's ECO database, it sized
+that one driver up (`sg13g2_a21o_1` to `_2`), rerouted four nets clean, and
+sign-off's electrical and slack checks then passed (28 of 28 and 51 of 51
+items; setup +0.0854 ns, hold +0.0280 ns). That is a trial with `--only
+electrical,slack`, not a whole sign-off, and no clean `make signoff` with
+the round has run. Its pending row is removed, since the next run should
+not need it.
 
 The run started from a clean checkout of d4c9cd2, and its checkout was
 moved to 9dfb832 during detailed routing; that commit changes only the
@@ -106,9 +114,9 @@ Closed in this pass, each with its run record:
 
 What is open, in order of work:
 
-- The capacitance miss above: an electrical round on the routed ECO
-  database, on sign-off's parasitics of that database, as a scripted stage
-  of `make signoff`, then a clean run.
+- A clean `make signoff` with the electrical round, the first that could
+  end `SIGNOFF PASS`; it should take about 70 minutes more than
+  signoff-12's 5 h 11 min (an estimate from the trial's stage times).
 - The routed tree spreads clk by 1.15 ns before the ECO (3.950 to 5.102 ns
   slow), where the tree step left one target of 4.133 ns on the placement
   estimate; the ECO's balance closes it with 697 buffers, and the clock
@@ -151,8 +159,11 @@ signed off.
     make synth place       # the flow through placement, in build/flow
     make gds               # the flow to GDS
     make eco               # repair on the routed database, as the variant eco
-    make signoff           # the flow to GDS, sign-off and the project's layout checks
-    make -j4 views NUM_CORES=1 FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/full
+    make electrical        # slew and capacitance round on the ECO database, on its
+                           # extraction, as the variant electrical
+    make signoff           # the flow to GDS, ECO and electrical round, sign-off and the
+                           # project's layout checks on the variant electrical
+    make -j4 views NUM_CORES=1 FLOW_VARIANT=electrical SIGNOFF_OUT=build/signoff/full
                            # the hand-off views of that database, checked
     signoff run signoff/emu_engine.toml --only lock,design,bench
 
