@@ -20,6 +20,32 @@ three times, fills and writes ``6_1_fill.odb``. ``make electrical`` runs it
 as the variant ``electrical`` after a ``--only parasitics`` sign-off run on
 the ECO database, and ``make signoff`` now signs off that variant.
 
+Why the ECO left the pin
+------------------------
+
+Read from the ECO's log of signoff-12 and ``flow/eco/repair.tcl``; no
+session was run for it. The ECO reads sign-off's SPEF of the routed base
+database, and its first capacitance report equals sign-off's there
+(``u_proj/ortho_wdata_q[15]$_DFF_P_/Q`` at 520.99 fF in both). It then
+calls ``repair_design -slew_margin 20 -cap_margin 20`` and buffers at the
+driver only the nets that ``report_check_types`` still lists, and that
+report applies the bare Liberty limit, not the margin::
+
+    [INFO RSZ-0036] Found 73 capacitance violations.
+    [INFO RSZ-0038] Inserted 94 buffers in 146 nets.
+    eco: 15 nets buffered at the driver
+
+``u_aset/mac_coef[104]`` carried 285.3 fF at the driver on that extraction,
+over the 240 fF that the margin leaves but under 300 fF, and it came out of
+the ECO unchanged (``sg13g2_a21o_1`` driving the flop alone, in the SPEF of
+the final database). So ``repair_design`` left it, and the fallback did
+not see it. The log does not list the nets that ``repair_design`` judged,
+so why it left this one (most likely its Steiner estimate of the net, under
+the margined limit) is inferred, not shown. The ECO's rerouting then took it to 303.4 fF. The fallback
+should pick its nets with the same 20% margin as ``repair_design``; that is
+a change to the ECO and is not made in the flow of this record, so the
+electrical round catches such nets after the ECO.
+
 Trial
 -----
 
