@@ -12,8 +12,8 @@ them, arranged by clock and interface.
 file                   contents
 =====================  ==================================================
 ``environment.tcl``    5% derates early and late on cells and nets,
-                       ``sg13g2_buf_4`` on every input, 15 fF on every
-                       output
+                       ``sg13g2_buf_4`` on every input (left out when a
+                       timing model is written), 15 fF on every output
 ``func_clocks.tcl``    ``clk`` and ``apb_pclk`` with their uncertainty
 ``func_ports.tcl``     crossings, asynchronous resets, pixel stream,
                        abundance stream and APB budgets
@@ -45,7 +45,9 @@ output, so the generated clock's latency runs only through the gate's clock
 pin and needs no combinational master clock of its own.
 
 Every SRAM has slow, typical and fast Liberty views in the kit, so the
-macros take the same 5% derates as the cells.
+macros take the same 5% derates as the cells. Note that the kit
+characterizes the fast SRAM views at -55 C and the fast cells at -40 C, and
+the flow pairs the two as its fast corner.
 
 Port budgets
 ------------
@@ -61,7 +63,8 @@ ports                                clock                   max delay
 ``tlast`` in, ``s_axis_tready`` out
 ``m_axis_tdata``, ``tvalid``,        ``clk``                 4.2 ns
 ``tlast`` out, ``m_axis_tready`` in
-``apb_*`` in and out                 ``apb_pclk``            11.0 ns
+``apb_*`` in and out, except         ``apb_pclk``            11.0 ns
+``apb_pclk`` and ``apb_presetn``
 every other port, shift and capture  its group's clock       13.5 ns
 ===================================  ======================  =========
 
@@ -71,7 +74,8 @@ group by tracing the port to its registers and looking the registers up in
 ``all_registers -clock scan_clk<g>``. A port that reaches two groups stops
 the SDC with an error, because the tester can strobe it for only one. Scan
 ports that reach no register yet, before the chains are stitched, get no
-budget.
+budget, and neither do ``clk``, ``apb_pclk``, ``test_mode``, ``rst_n`` and,
+in shift, ``scan_en``, which are clocks or held by case analysis.
 
 Case analysis
 -------------
@@ -89,7 +93,8 @@ func
   value cannot matter. OpenSTA keeps a scan flop's SCD check while SCE is 0,
   so without this the first flop of each chain would be an unconstrained
   endpoint. The ``scan_phase`` flop's output at 0, because its D input is
-  ``test_mode`` and not its own output and it resets to 0.
+  ``test_mode`` ANDed with its own inverted output, so it stays at its reset
+  value of 0 while ``test_mode`` is 0.
 
 shift
   ``test_mode``, ``scan_en`` and ``rst_n`` at 1: the tester holds the first
@@ -139,9 +144,15 @@ Holding the APB clock mux hides one set of paths from the flow. In the
 test modes the APB registers take ``scan_clk0`` through the mux and their
 own subtree, and those hold paths exist only there. On the RTL at 7282e3a
 the tree builder hung the mux's test input behind a delay chain of its own,
-so they missed hold by 1.76 ns at the fast corner, and a repair in a session
-with ``capture.sdc`` cost func 2.3 ns of setup on the APB inputs (run
-``clock_tree_7282e3a.rst``). The tree step now takes that chain out and
-balances the mux input with group 0, and it times capture and shift in
-sessions of their own, one corner each, and puts delay cells only on the
-pins that miss the hold margin there (run ``clock_tree_balance.rst``).
+so they missed hold by 1.76 ns at the fast corner (run clock-tree-2), and a
+repair in a session with ``capture.sdc`` cost func 2.3 ns of setup on the
+APB inputs (run clock-tree-2-test-hold, record Clock tree, RTL at 7282e3a).
+The tree step now takes that chain out and balances the mux input with
+group 0, and it times capture and shift in sessions of their own, one
+corner each, and puts delay cells only on the pins that miss the hold
+margin of 0.05 ns there (runs clock-tree-cts-p1 and clock-tree-cts-p2,
+record Clock tree balance and test-mode hold, placement of 1ea1afa). The
+ECO does the same on the routed database with sign-off's parasitics, at a
+margin of 0.08 ns, because at 0.05 ns the ECO of run signoff-2 (eco-2) left one
+endpoint 6 ps short in sign-off. On run signoff-12 that gave 84 delay cells
+after the tree and 765 in the ECO.

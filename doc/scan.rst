@@ -9,7 +9,8 @@ core periods, one period after the group before it. A shift cycle is the four
 pulses in the order 0, 1, 2, 3 and lasts 33.88 ns. Because no two groups ever
 clock together, the current of a shift step is spread over four core periods.
 
-There are 16 chains, four for each group. Chain c belongs to group c/4. The
+There are 16 chains, four for each group. Chain c lies mostly in group c/4,
+and may end in the group below it (section `Chains and lockup latches`_). The
 chain definition that goes with the scan-inserted netlist gives, for every
 chain, the order of its cells from ``scan_in[c]`` to ``scan_out[c]`` and the
 group of its first and last flop.
@@ -17,26 +18,34 @@ group of its first and last flop.
 Groups
 ------
 
-Each unit is put on a group in ``emu_engine`` by the clock that it gets, and
-every flop behind a unit's functional clock gates belongs to that unit's
-group. The APB registers run on group 0 in a test mode, through the clock mux
-in ``emu_clkrst``.
+Each unit, or part of a unit, is put on a group in ``emu_engine`` by the
+clock that it gets, and every flop behind its functional clock gates belongs
+to that group. The lanes are spread over the groups by the ``LANE_GROUP``
+table, so that the four groups carry about equal flop counts. The APB
+registers run on group 0 in a test mode, through the clock mux in
+``emu_clkrst``.
 
 =====  ================  =================================================
 group  SDC clock         units
 =====  ================  =================================================
 0      ``scan_clk0``     ingress, extreme tracker, control, APB registers,
-                         lanes 0 and 4
+                         the active-set unit's vector registers
+                         (``clk_vec``), lanes 0 and 4
 1      ``scan_clk1``     orthogonalization unit, projection array,
-                         lanes 1 and 5
-2      ``scan_clk2``     active-set unit, lanes 2 and 6
-3      ``scan_clk3``     active-set W register file, lanes 3 and 7
+                         lanes 1, 2 and 5
+2      ``scan_clk2``     active-set unit (``clk`` and ``clk_mac``), lane 6
+3      ``scan_clk3``     active-set W register file (``clk_w``), lanes 3
+                         and 7
 =====  ================  =================================================
 
-The groups should carry equal flop counts. In the first placement (run
-record Scan on the first placement) they carried 889, 2495, 3837 and 2508
-scan flops, so every chain was 608 or 609 flops long and three chains
-crossed a group. The run record lists the counts by unit.
+The hand-off chain definition of run signoff-10 gives 2,547,
+2,667, 2,551 and 2,508 scan flops to groups 0 to 3, 10,273 in all. The RTL
+and the scan scripts are the same at release 1.0, and run signoff-12 has the
+same 10,273 scan flops in 16 chains of 642 or 643 flops. Four chains a group
+would then differ by 6.4%, so the chains are cut across the groups (below)
+and three of them cross a group. On the first placement, before the groups
+were balanced (record Scan on the first placement, RTL 17f27e7), the groups
+held 889, 2,495, 3,837 and 2,508 flops.
 
 Three kinds of flop in ``emu_clkrst`` stay plain flops, because the shift
 itself depends on them:
@@ -70,15 +79,19 @@ has ended long before B samples. Timing analysis passes such a chain, since
 every path meets setup and hold, so the rule is enforced by the stitching
 script, by the floorplan check and by the scan simulation.
 
-The chains are stitched in the flow after global placement
-(``flow/scan/stitch.tcl``). If every group's flops split into four chains
-whose lengths are within 5% of every other chain, no chain crosses a group.
-Otherwise the groups are taken in the order 3, 2, 1, 0 and cut into 16 chains
-of equal length, so a chain that holds the end of one group continues into
-the next lower one. This gives at most three crossings. Within a group the
-flops are ordered along a Hilbert curve over the core, which keeps each
-chain in one area, and a windowed 2-opt pass then shortens the path. The
-first flop of a chain is taken near its ``scan_in`` pin.
+The flops are swapped for their scan twins after the floorplan
+(``flow/scan/replace.tcl``), with every SCE on the registered scan enable
+and every SCD on the flop's own output. The chains are stitched in the flow
+after global placement (``flow/scan/stitch.tcl``). If every group's flops
+split into four chains whose lengths are within 5% of every other chain, no
+chain crosses a group. Otherwise the groups are taken in the order 3, 2, 1,
+0 and cut into 16 chains of equal length, so a chain that holds the end of
+one group continues into the next lower one. This gives at most three
+crossings. Within a group the flops are ordered along a Hilbert curve over
+the core, which keeps each chain in one area, and a windowed 2-opt pass then
+shortens the path. The first part of a chain is turned so that its end
+nearer the ``scan_in`` pin comes first, and each later part so that it
+starts at its end nearer the end of the part before.
 
 A flop whose output feeds only one other flop's D input may be the first
 stage of a synchronizer. The signoff crossing check fails if such a flop
@@ -96,12 +109,18 @@ buffers the others.
 Chain definition
 ----------------
 
-The stitching script writes the chain definition to ``scan_chains.txt`` in
-the flow's results folder, and it goes with the scan-inserted netlist. Each
-chain starts with a line that gives its ports, its length in flops, and the
-group and clock of its first and last flop. One line follows for each cell
-from ``scan_in`` to ``scan_out``, a flop with its group or a lockup latch
-with the group whose clock it takes. Chain 1 of the first placement, cut short::
+The stitching script writes its chain plan to ``scan_chains.txt`` in the
+flow's results folder. The definition that goes with the scan-inserted
+netlist is traced again from the final database by ``flow/checks/chains.py``
+(``make chains``, and ``make views`` for the hand-off), which follows every
+chain through the final netlist as well, because the repairs after the tree
+and in the ECO add cells to the chains (delay cells for hold, for example)
+after stitching. Both files have the same
+format. Each chain starts with a line that gives its ports, its length in
+flops, and the group and clock of its first and last flop. One line follows
+for each cell from ``scan_in`` to ``scan_out``, a flop with its group or a
+lockup latch with the group whose clock it takes. Chain 1 of the first
+placement, cut short::
 
     chain 1 scan_in[1] scan_out[1] length 608 head 1 scan_clk1 tail 0 scan_clk0
       flop 1 u_proj/row_shift[50]$_DFFE_PN0P_
@@ -152,8 +171,9 @@ Checks
 
 The scan shift simulation (``tests/scan/check.sh NETLIST CHAINS DB``, which
 calls ``tests/scan/run.py``; ``make scan-sim STAGE=6_final`` gives it the
-final netlist) runs the flow's netlist in Icarus, with the cells
-modelled from the kit's Liberty and the kit's SRAM models. Liberty leaves out
+final netlist and the chain definition that ``make chains`` traces) runs the
+flow's netlist in Icarus, with the cells modelled from the kit's typical
+Liberty and the kit's SRAM models. Liberty leaves out
 the two clock gates, so their models are written in
 ``tests/scan/clock_gates.v``. The testbench acts as the tester above. It
 finds the groups from ``scan_phase`` alone, with the phase counter driving
@@ -174,9 +194,11 @@ for another L + 10 cycles. The run passes when:
 
 On the final netlist of run signoff-1 all sixteen chains passed, and the
 netlist with two flops of chain 0 exchanged failed as it must. On the final
-netlist of release 1.0 (run signoff-12) the simulation passed again, and
-the netlist with two flops exchanged and both bad inputs below failed as
-they must.
+netlist of release 1.0 (run signoff-12) ``make scan-sim`` passed again.
+``check.sh`` passes only when the netlist with two flops exchanged and both
+bad inputs below fail as they must and the allowed crossing passes, so that
+pass covers the three bad inputs too. The run record gives only the
+verdict.
 
 Two bad inputs are part of the test, each made from the stitched database by
 ``tests/scan/rewire.py``. In one, the last flop of a group 0 chain is moved

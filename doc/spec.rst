@@ -136,7 +136,8 @@ needing one step, the unit's mean is 0.75 x 24 + 0.25 x 111 = 45.75 cycles,
 and its unit bench measured 45 on the ``workload`` case
 (``tests/aset/run.sh workload``, figure ``aset_pixel_cycles``). The array
 therefore sets the rate, and the testbench measured 129 cycles a pixel at the
-ports (``bench_pixel_cycles``), 11 cycles (7.9%) inside the 140-cycle target.
+ports (``bench_pixel_cycles`` in run signoff-12), 11 cycles (7.9%) inside the
+140-cycle target.
 
 A pixel with two steps takes about 149 cycles in the unit, 21 more than a
 pass. The next pixel's rows then wait in the result registers, and the array
@@ -171,7 +172,8 @@ total                                                       38
 The unit bench measured 38 cycles for every step of the ``p16`` case, which
 takes each step count from 1 to 15 (``tests/aset/run.sh p16``, figure
 ``aset_step_cycles``), and the testbench gives ``bench_max_step_cycles`` = 38
-at the ports (``signoff run --only bench``). The targets below hold the port figures to 140 and 40.
+at the ports (the bench check of run signoff-12). The targets below hold the
+port figures to 140 and 40.
 
 Units
 -----
@@ -239,7 +241,10 @@ and few gates that the three timing fixes added. The plan expects about
 32,000 placed cells and 600,000 um2 of standard cells, where the synthesis
 gives 1,333,058 um2. ``LANES`` is already at its lower bound. The outline
 therefore follows the measured area (Floorplan and power grid, section
-Outline).
+Outline). The RTL was frozen later, at 0c426e5. On release 1.0 (run
+signoff-12) the synthesized netlist holds 96,462 cells, buffers and ties
+included, and the size check passed. The routed database of that run holds
+121,442 cells of 1,811,062 um2.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``emu_sram_*``, ``emu_clkgate``, ``emu_clkmux``, ``emu_sync2``).
@@ -364,18 +369,22 @@ BIST is outside this block. Every SRAM can be read and written through the
 APB window while the engine is idle, so a host can also load a model
 computed on the ground.
 
-=====================  ====================================  ==============================
-instance               macro                                 used by
-=====================  ====================================  ==============================
-``u_pixbuf``           ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ingress writes, array and
-                                                             orthogonalization unit read
-``u_bank[0..7]``       ``RM_IHPSG13_1P_256x16_c2_bm_bist``   lanes read, orthogonalization
-                                                             unit writes
-``u_endm[0..1]``       ``RM_IHPSG13_1P_512x32_c2_bm_bist``   orthogonalization unit
-``u_basis[0..1]``      ``RM_IHPSG13_1P_512x64_c2_bm_bist``   orthogonalization unit
-``u_gram``             ``RM_IHPSG13_1P_512x32_c2_bm_bist``   orthogonalization unit writes,
-                                                             active-set unit reads
-=====================  ====================================  ==============================
+==========================================  ====================================  ==============================
+wrapper instance                            macro                                 used by
+==========================================  ====================================  ==============================
+``u_ingress/u_pixbuf``                      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ingress writes, array and
+                                                                                  orthogonalization unit read
+``u_proj/g_lane[0..7].u_lane/u_bank``       ``RM_IHPSG13_1P_256x16_c2_bm_bist``   lanes read, orthogonalization
+                                                                                  unit writes
+``u_ortho/g_endm[0..1].u_endm``             ``RM_IHPSG13_1P_512x32_c2_bm_bist``   orthogonalization unit
+``u_ortho/g_basis[0..1].u_basis``           ``RM_IHPSG13_1P_512x64_c2_bm_bist``   orthogonalization unit
+``u_ortho/u_gram``                          ``RM_IHPSG13_1P_512x32_c2_bm_bist``   orthogonalization unit writes,
+                                                                                  active-set unit reads
+==========================================  ====================================  ==============================
+
+Each wrapper holds its macro as ``u_macro``. The short names
+(``u_pixbuf``, ``u_bank``, ``u_endm``, ``u_basis``, ``u_gram``) are used
+below and in the floorplan.
 
 At the slow corner the macros take 5.0 ns (256x16), 5.3 ns (two-port 256x32)
 and 6.5 ns (512x32 and 512x64) from clock to data. After the 5% derate, the
@@ -453,16 +462,19 @@ Interface specification, section Test modes.
 Floorplan and power grid
 ------------------------
 
-The outline is 1.4:1, wider than tall. With the plan's 600,000 um2 of
-standard cells and 860,643 um2 of macros at 53% utilization over the core
-less the keep-out, the core needs 2,818,430 um2, and with a 15 um margin the
-die is 2,023 x 1,445 um (``python3 flow/floorplan.py --area die``). Sign-off's own utilization counts the whole core and
-reads about 1.2 points lower. As the section `Units`_ shows, the cell area is
-not yet known well enough to fix the outline.
+The outline is 1.4:1, wider than tall, 2,730 x 1,950 um
+(``python3 flow/floorplan.py --area die``). It comes from the standard-cell
+area of the first routed database, 1,797,428 um2 on run signoff-1, with 3%
+more for later repair, and 860,643 um2 of macros at 53% utilization over
+the core less the keep-out, with a 15 um margin. The plan's 600,000 um2 of
+cells would have given 2,023 x 1,445 um. Since RTL freeze the outline is a
+locked goal of sign-off. On release 1.0 (run signoff-12) utilization is
+52.27%, and sign-off's own figure, which counts the whole core, reads
+51.64%. The derivation is in Floorplan and power grid, section Outline.
 
 The keep-out for the chip's process and temperature monitor is a 250 um
 square centred at 40% of the die width and 35% of its height, at
-(684.2, 380.75) to (934.2, 630.75) um on this die. It has a placement
+(967.0, 557.5) to (1,217.0, 807.5) um on this die. It has a hard placement
 blockage, routing blockages on Metal1 to Metal5 and no rows.
 
 ==================  ========================================================
@@ -487,12 +499,15 @@ the Metal5 straps cross them. Channels between macros are at least 40 um, and
 sits beside the keep-out, where the package thermal model puts the monitor.
 The band bus and the Metal5 straps go around the keep-out.
 
-The grid has Metal1 followpins, horizontal Metal5 straps and vertical
-TopMetal1 straps, both 50 um apart. The Metal5 straps stop at the keep-out,
-and the TopMetal1 straps cross it. Each supply net meets the chip's
+The grid has Metal1 followpins, horizontal Metal5 straps 37.8 um apart and
+vertical TopMetal1 straps 50 um apart (pitches per net), and Metal5 straps
+15 um apart across each SRAM. The Metal5 straps stop at the keep-out, and
+the TopMetal1 straps cross it. Each supply net meets the chip's
 TopMetal2 straps at five taps on TopMetal1, along the north and south edges. Signals route on
-Metal2 to Metal5. The floorplan script (``flow/floorplan.py``) writes all of
-this by query, and the grid script (``flow/pdn.tcl``) the grid and the taps.
+Metal2 to Metal5. The floorplan script (``flow/floorplan.py``) writes the
+keep-out, the macros and the pins by query, the grid script
+(``flow/pdn.tcl``) defines the grid, and the grid hook
+(``flow/hooks/post_pdn.tcl``) adds the taps.
 The taps and the pins as the chip sees them are given in Integration notes.
 
 Targets
@@ -500,8 +515,7 @@ Targets
 
 The first group of targets below is measured by the sign-off command
 (``signoff run signoff/emu_engine.toml``) from the locked limits. The rest
-are measured by the project's own scripts. A row whose script does not yet
-exist says so.
+are measured by the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +551,9 @@ exist says so.
    * - 40 cycles an active-set step
      - ``bench_max_step_cycles``
      - testbench, ``signoff`` (goals)
+   * - Outline of 2,730 x 1,950 um, fixed at RTL freeze
+     - ``die_area_um2`` at most 5,323,500
+     - ``signoff`` (goals)
    * - Static IR drop of 2% per rail at 1.25 times scan shift with random fill
      - 1.6% at its own power
      - ``flow/checks/shift_ir.py`` (``make shift-ir``)
