@@ -52,6 +52,9 @@ TopMetal1 vias of spread straps that end on the keep-out's top edge, whose
 Metal5 enclosure reached 50 nm below it (y 796.95 um against 797.0 um). A
 TopVia1 obstruction over the square did not move them. With the Metal5
 obstruction 2 um wider than the square, a ``pdngen`` run on that placed
-database left no shape of either net inside the keep-out, and the floorplan
-script now draws it so. The full flow has not been run again with it.
+database left no shape of either net inside the keep-out. The wider
+obstruction was taken out again before any flow ran with it (commit
+1ea1afa), so the floorplan script draws the Metal5 obstruction exactly over
+the square, and the 2,730 x 1,950 um outline has no via there (the layout
+check of run signoff-12 passed).
 
