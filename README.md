@@ -28,7 +28,10 @@ one miss, and every other sign-off check passed:
 - capacitance 303.4 fF against 300 fF at one pin, `u_aset/_19750_/X` (an
   `sg13g2_a21o_1` driving one scan flop over a long net), in every mode at
   the slow corner. The ECO's rerouting lengthened that net from 283 to 301
-  fF of wire; why the ECO's electrical repair left it is not traced.
+  fF of wire. The ECO's fallback buffers only nets over the bare limit
+  while its `repair_design` works to a 20% margin, and this net (285.3 fF
+  before the ECO) fell between the two (`runs/electrical_round.rst`, read
+  from the log, not shown in a session).
 
 An electrical round on the routed ECO database, on sign-off's extraction of
 that database, now follows the ECO in `make signoff` (`make electrical`,
@@ -85,7 +88,7 @@ commit 670ed72, by hand) the figure is 1.16%. Both checks are mended in
 | power, unmixing workload | | 78.9 mW, of it 43.5 mW in the clock network | signoff-12, 9dfb832 |
 | scan groups and chains | 16 chains, four groups, lengths within 5% | 642 to 643 flops a chain, 3 lockup latches, traced in the final netlist | signoff-12, 9dfb832 |
 | run time of `make signoff`, 12 threads | | 5 h 11 min (base flow 1 h 58 min, ECO 60 min, sign-off 72 min) | signoff-12, 9dfb832 |
-| CI time | about 20 minutes | 1,187 s (19.8 min), `.ci/run` passed | the CI service's run of d4c9cd2 |
+| CI time | about 20 minutes | 1,300 s (21.7 min), `.ci/run` passed | the CI service's run of 2982301 |
 
 Utilization is the project's own figure: standard cells plus macros over the
 core less the keep-out. Sign-off's `utilisation_pct` counts the whole core
