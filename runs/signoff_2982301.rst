@@ -1,16 +1,116 @@
-Run signoff-13: the whole flow with the electrical round, from a clean checkout
-===============================================================================
+Run signoff-13: SIGNOFF PASS from a clean checkout of 2982301
+==============================================================
 
 ``make signoff NUM_CORES=12`` in a new worktree of 2982301, with an empty
 build folder, from synthesis to the project's checks in one make. It is the
 first clean run with the electrical round after the ECO (``make
-electrical``, record Electrical round on the routed ECO database).
+electrical``, record Electrical round on the routed ECO database), and the
+first that ends ``SIGNOFF PASS``.
 
 - Started at 04:09 on 2026-12-25 from a clean checkout of 2982301. The
-  checkout was not moved during the run.
-- The flow's stages, the ECO and the electrical round ended at 09:04;
-  sign-off and the project's checks were running when this version of the
-  record was written, and their results are not in it.
+  checkout was not moved during the run; later commits change only
+  records and documents.
+- The flow's stages, the ECO and the electrical round ended at 09:04.
+  Sign-off on the variant ``electrical`` ended at 10:33 (5,258 s to its
+  last check), with the layout, hold-buffer, scan-simulation and wells
+  checks beside it; skew and shift IR ran after it on its parasitics.
+
+Sign-off: ``SIGNOFF PASS``
+--------------------------
+
+::
+
+    PASS  electrical   28 of 28 items passed, 3554 s
+    PASS  slack        51 of 51 items passed, 3569 s
+    PASS  clocks       36 of 36 items passed, 4635 s
+    PASS  routing      6 of 6 items passed, 5258 s
+    figures: bench_pixel_cycles=129 bench_step_cycles=38 synth_cells=96462 die_area_um2=5.3235e+06
+      core_area_um2=5.1735e+06 cell_area_um2=1.8111e+06 wire_length_um=6.7473e+06 power_mw=78.95
+      period_ns=8.47 setup_slack_ns=0.085443 hold_slack_ns=0.027982 timed_endpoints=75903
+      exceptions=17 excepted_endpoints=286 max_delays_ns=8.47
+    SIGNOFF PASS emu_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The 29 checks that passed: lock, design, size, structure, bench, crossings,
+coverage, equiv, gatesim, lvs, placement, antenna, power, mutants, grid,
+macros, drc, parasitics, electrical, slack, corners, ir, rtl, clocks,
+constrained, exceptions, sdc, routing, goals. The pending list was empty
+during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - signoff-12 (9dfb832, ECO database)
+     - signoff-13 (2982301, electrical database)
+   * - setup, slow corner
+     - func +0.0855 ns; shift, capture +0.0854 ns
+     - func +0.0855 ns; shift, capture +0.0854 ns
+   * - hold, every corner
+     - +0.028 ns (fast)
+     - +0.0280 ns (func fast)
+   * - slew, capacitance, fanout
+     - capacitance over at 1 pin (``u_aset/_19750_/X``, 303.4 fF)
+     - none over; worst capacitance ``place39014/X`` 293.4 fF (limit
+       300), worst slew ``u_ingress/u_pixbuf/u_macro/A_DIN[8]`` 0.511 ns
+       (limit 0.595)
+   * - clock slew
+     - 70.5 ps
+     - 70.5 ps (limit 150)
+   * - port register skew
+     - clk 0.104 ns
+     - clk 0.104 ns (limit 0.5); scan_clk1 0.151 ns (limit 1.016)
+   * - clock latency, clock skew (sign-off's figures)
+     - 5.011 ns, 0.422 ns
+     - 5.011 ns, 0.422 ns
+   * - power, unmixing workload
+     - 78.9 mW (clock 43.5)
+     - 78.95 mW (clock 43.54)
+   * - IR drop, unmixing workload
+     - VSS 0.508%, VDD 0.410%
+     - VSS 0.508%, VDD 0.410% (limit 1.6%)
+   * - placed cells, cell area
+     - 121,442, 1,811,062 um2
+     - 121,442, 1,811,063 um2
+   * - wire
+     - 6,748,007 um
+     - 6,747,251 um, 751,267 vias
+   * - DRC, LVS, routing, antenna
+     - clean
+     - clean (0 router violations)
+
+Project checks on the same database
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - layout
+     - PASS, utilization 52.27% over the core less the keep-out (53%
+       within 1 point); 16 chains through 10,273 scan flops, 642 to 643
+       flops, 3 crossings through lockup latches
+   * - hold buffers
+     - PASS, 1.16% of standard-cell area: 1,383 cells (849
+       ``sg13g2_dlygate4sd1_1`` test-mode delay cells, 534
+       ``sg13g2_dlygate4sd3_1`` hold cells), 21,043 um2
+   * - scan simulation
+     - PASS, every chain shifts in the final netlist, and the spoiled
+       inputs (swapped flops, and the others of the check) fail as they
+       must
+   * - wells
+     - PASS, no marker on the final GDS
+   * - skew (sign-off's parasitics)
+     - PASS: clk 0.443 ns slow (5.008 at
+       ``u_aset/g_mac[4].u_mac/base_held[7]`` to 5.451 at
+       ``u_aset/g_mac[3].u_mac/operand_tag[4]``), 0.246 ns typical, 0.194
+       ns fast; scan_clk0 to 3 from 0.153 to 0.443 ns (limit 0.6 ns)
+   * - shift IR (sign-off's typical SPEF)
+     - still running when this version of the record was written
+   * - four-state run (RTL, ``make ci-fourstate`` steps, by hand in a
+       checkout of 2982301)
+     - PASS, and the copy without the ``scan_phase`` reset fails with 9
+       unknown control outputs, as it must
 
 Repeats exactly
 ---------------
