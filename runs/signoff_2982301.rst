@@ -13,7 +13,8 @@ first that ends ``SIGNOFF PASS``.
 - The flow's stages, the ECO and the electrical round ended at 09:04.
   Sign-off on the variant ``electrical`` ended at 10:33 (5,258 s to its
   last check), with the layout, hold-buffer, scan-simulation and wells
-  checks beside it; skew and shift IR ran after it on its parasitics.
+  checks beside it; skew and shift IR ran after it on its parasitics, and
+  make exited without error at 10:50, 6 h 41 min after the start.
 
 Sign-off: ``SIGNOFF PASS``
 --------------------------
@@ -95,9 +96,9 @@ Project checks on the same database
        ``sg13g2_dlygate4sd1_1`` test-mode delay cells, 534
        ``sg13g2_dlygate4sd3_1`` hold cells), 21,043 um2
    * - scan simulation
-     - PASS, every chain shifts in the final netlist, and the spoiled
-       inputs (swapped flops, and the others of the check) fail as they
-       must
+     - PASS, all 16 chains shift and capture in the final netlist; the
+       three spoiled inputs fail as they must (two flops swapped, a
+       lockup latch wired upward, the raw scan enable)
    * - wells
      - PASS, no marker on the final GDS
    * - skew (sign-off's parasitics)
@@ -106,7 +107,9 @@ Project checks on the same database
        ``u_aset/g_mac[3].u_mac/operand_tag[4]``), 0.246 ns typical, 0.194
        ns fast; scan_clk0 to 3 from 0.153 to 0.443 ns (limit 0.6 ns)
    * - shift IR (sign-off's typical SPEF)
-     - still running when this version of the record was written
+     - PASS: 145.00 mW; VDD 18.88 mV, 1.573% (1.966% at 1.25 times), worst
+       at (2,419.5, 1,818.5) um on Metal1; VSS 1.460% (1.825%). Limits
+       1.6% and 2%
    * - four-state run (RTL, ``make ci-fourstate`` steps, by hand in a
        checkout of 2982301)
      - PASS, and the copy without the ``scan_phase`` reset fails with 9
