@@ -236,9 +236,14 @@ Second review of the plan
      - serious
      - Placement and global-route estimates raise the signal layers'
        capacitance 1.3 times, and the ECO repairs against sign-off's own
-       parasitics.
+       parasitics. An electrical round after the ECO, on sign-off's
+       extraction of the ECO database, mends the nets that the ECO's
+       rerouting takes over a limit.
      - Net-by-net comparison on the routed database of signoff-1; ECO trial
-       on that database (setup -0.005 ns).
+       on that database (setup -0.005 ns). Run signoff-12 left one pin at
+       303.4 fF against 300; on run signoff-13 the round sized its driver
+       up and sign-off's electrical check passed 28 of 28 items
+       (``runs/signoff_2982301.rst``).
    * - R3-5
      - Where the Metal5 straps crossed TopMetal1, the rail stack's row of
        TopVia1 cuts merged with the strap's own middle row into 3.78 um
