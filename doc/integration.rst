@@ -8,9 +8,10 @@ and temperature monitor. The block uses no layer above TopMetal1, so the
 chip's TopMetal2 can run anywhere over it. The outline is 1.4:1, 2,730 x
 1,950 um, sized from the standard-cell area measured on the routed database
 of run signoff-1 (Floorplan, section Outline), and it is a locked target
-since RTL freeze. Release 1.0 (commit 9dfb832, run signoff-12) is not signed
-off: sign-off failed on the capacitance of one pin, and passed every other
-check (README, section Status).
+since RTL freeze. Release 1.1 (commit 2982301, run signoff-13) is signed
+off: its ``make signoff`` from a clean checkout ended ``SIGNOFF PASS``, and
+the project's own checks passed on the same database (README, section
+Status).
 
 Hand-off views
 --------------
@@ -174,17 +175,18 @@ records.
 What was run
 ~~~~~~~~~~~~
 
-The views of release 1.0 were built from the final (ECO) database of run
-signoff-12 (commit 9dfb832) and its sign-off output, by ``make -j5 views
-NUM_CORES=1 FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/full`` in the
-checkout of that run, in about 25 minutes. ``views.txt`` read ``views: PASS``
+The views of release 1.1 were built from the final (electrical) database
+of run signoff-13 (commit 2982301) and its sign-off output, by ``make -j4
+views NUM_CORES=1 FLOW_VARIANT=electrical SIGNOFF_OUT=build/signoff/full``
+in the checkout of that run, in about 35 minutes beside the run's skew and
+shift IR checks. ``views.txt`` read ``views: PASS``
 with these lines (shortened):
 
 ================================  ==========================================
 view                              result
 ================================  ==========================================
 sign-off run                      sign-off 1.6d read this database (SHA-256
-                                  among its inputs), verdict FAIL
+                                  among its inputs), verdict PASS
 GDS                               784,212 cells placed as in the database,
                                   4 SRAM masters with their layout
 netlist                           120,954 instances as in the database
@@ -211,10 +213,10 @@ Liberty, SPEF                     slow, typical and fast; 240 timing groups
 SDC                               ``func``, ``shift``, ``capture``
 ================================  ==========================================
 
-The timing figures agree with sign-off's (setup +0.0854 ns, hold +0.028
-ns). The views describe a block that is not signed off: sign-off failed on
-one pin's capacitance (303.4 fF against 300 fF at the slow corner, see the
-README), which moves no timing figure above by itself.
+The timing figures agree with sign-off's (setup +0.0854 ns, hold +0.0280
+ns). The views of release 1.0 (run signoff-12, the ECO database before the
+electrical round) read the same figures in every line but the verdict,
+since the round changed one driver and four nets.
 
 Before that, the same target was run on the ECO database of run signoff-10
 (commit 0799f28, build folder ``build/views_s10``), where the timing
@@ -325,7 +327,7 @@ unmixing and scan shift with random fill. Sign-off holds the unmixing workload
 to 1.6% at its own power, and ``make shift-ir`` holds scan shift to the
 same. The chip must hold the drop from its pads to the taps within what is
 left of its own budget, at the tap currents of the block's IR report. On the
-routed database of release 1.0 (run signoff-12) scan shift with random fill
+routed database of release 1.1 (run signoff-13) scan shift with random fill
 is the heavier workload (145.0 mW against 78.95 mW for unmixing), with a
 drop of VDD 1.573% and VSS 1.460% at its own power (1.966% and 1.825% at
 1.25 times); VDD keeps 0.03 points of margin. The tap currents are in its IR
@@ -396,5 +398,3 @@ Not yet available
   -bloat_occupied_layers`` obstructs Metal1 to TopMetal1 over the whole
   outline, the keep-out included, so in this view the chip's router sees no
   way down to the monitor between the block's TopMetal1 straps.
-- A signed-off database: release 1.0 misses one pin's capacitance limit
-  by 3.4 fF at the slow corner.

@@ -171,3 +171,38 @@ sign-off parasitics, ECO db    34 min 27 s
 electrical round               16 min 11 s
 its report and GDS             about 9 min
 =============================  ==========
+
+Hand-off views
+--------------
+
+``make -j4 views NUM_CORES=1 FLOW_VARIANT=electrical
+SIGNOFF_OUT=build/signoff/full`` in the run's checkout, beside skew and
+shift IR, about 35 minutes (``views.txt``, shortened)::
+
+    PASS  sign-off run         sign-off 1.6d read this database (SHA-256 among its inputs), verdict PASS
+    PASS  GDS                  784212 cells placed as in the database, 4 SRAM masters with their layout
+    PASS  scan chains          16 chains, 642 to 643 flops, 3 lockup latches, all 10273 scan flops of the database
+    PASS  LEF                  MACRO emu_engine 2730 x 1950 um, 193 pins
+    PASS  IR unmixing          78.95 mW, VDD 0.512% at 1.25 times PASS, VSS 0.636% at 1.25 times PASS
+    PASS  IR scan shift        145.00 mW, VDD 1.966% at 1.25 times PASS, VSS 1.825% at 1.25 times PASS
+    PASS  timing func slow     setup 0.086 ns (0 endpoints), hold 0.096 ns (0 endpoints)
+    PASS  timing func fast     setup 2.693 ns (0 endpoints), hold 0.028 ns (0 endpoints)
+    PASS  timing capture fast  setup 3.631 ns (0 endpoints), hold 0.028 ns (0 endpoints)
+    PASS  SPEF slow            *DESIGN emu_engine, 120600 nets (120600 routed in the database)
+
+Each Liberty view was written in a session with one corner loaded and
+without the input driving cell.
+
+Picture
+-------
+
+``runs/signoff_2982301.png``: the electrical database, cells coloured by
+unit, with the SRAMs, the keep-out, the pins and the supply taps.
+
+Not done in this run
+--------------------
+
+- The ECO's fallback still picks its nets at the bare limit, not at the
+  20% margin of ``repair_design`` (record Electrical round on the routed
+  ECO database); the electrical round caught the one net that this left.
+- The kit's extra DRC rules and density were not run, as sign-off notes.
