@@ -170,6 +170,8 @@ ECO report and GDS             9 min 17 s
 sign-off parasitics, ECO db    34 min 27 s
 electrical round               16 min 11 s
 its report and GDS             about 9 min
+sign-off run                   88 min (5,258 s to its last check)
+skew and shift IR after it     18 min
 =============================  ==========
 
 Hand-off views
@@ -205,4 +207,6 @@ Not done in this run
 - The ECO's fallback still picks its nets at the bare limit, not at the
   20% margin of ``repair_design`` (record Electrical round on the routed
   ECO database); the electrical round caught the one net that this left.
-- The kit's extra DRC rules and density were not run, as sign-off notes.
+- The kit's extra DRC rules and density were not run, as sign-off notes
+  (``decks.extra_rules`` is false in a design of over 10,000 cells), and
+  the SRAMs are black boxes to the deck.
