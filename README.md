@@ -26,8 +26,9 @@ NUM_CORES=12` from a clean checkout (run `signoff-13`, record
 none failed or pending, and every project check passed on the same
 database: layout, hold buffers, scan simulation and wells beside sign-off,
 skew and shift IR after it on its parasitics, and make exited without
-error. Release 1.1 is that commit, tagged `v1.1`. The checkout was not moved during the run, and the commits after
-2982301 change only records and documents.
+error. Release 1.1 is that commit, tagged `v1.1`. The checkout was not
+moved during the run, and the commits after 2982301 change only records
+and documents.
 
 The one miss of release 1.0 (run `signoff-12`, 9dfb832: capacitance 303.4
 fF against 300 fF at `u_aset/_19750_/X`) is closed by the electrical round
