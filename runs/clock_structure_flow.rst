@@ -223,6 +223,29 @@ step was not kept. The fix belongs to the leaves of the late tail (parts
 that do not straddle a row of macros, or an ECO step that shortens the
 wire of a late leaf), and was not made here.
 
+The cause, read on c6's routed database afterwards (stage delays on
+sign-off's slow extraction, routed wire from ``6_final.def``, global
+routes from ``route.guide``): two nets of region (2, 1) have loads on both
+sides of the upper lane bank row (y 688 to 807 um), which only Metal5,
+running across, may pass over, and whose channels were full:
+
+==============================  =========  ===========  =======  ===========
+net                             loads      loads' box   routed   stage delay
+==============================  =========  ===========  =======  ===========
+``clock_local_1274_net``        6          316 um       1,953    0.575 ns
+(enable tier, part root)                                um
+``clock_balance_net_1297``      8          625 um       1,936    0.544 ns
+(group tier leaf, chain end)                            um
+==============================  =========  ===========  =======  ===========
+
+Global routing already took the same detours (2,052 and 1,944 um of
+guides), and its estimate put the first stage at 0.439 ns, but the tree
+step judged both on the placement estimate, which knows no macro, and put
+chains on their branches. Fifteen clock nets of c6 are routed more than
+300 um beyond their loads' box at global route; besides these two, the
+trunk, the H-tree root and two H-tree branches whose upright legs cross
+a macro row, and the tap of region (2, 1).
+
 Two SRAM clock pins are over 0.2 ns from their capture registers (the
 pixel buffer 0.214 ns, lane 1's bank 0.227 ns, review finding CS-2).
 
@@ -233,3 +256,73 @@ only by delaying most of the block (above).
 
 Not run here: the ECO, sign-off, shift IR, equivalence with copied clock
 gates, and power on the workload. The release run does them.
+
+The late tail: runs c8 to c11
+-----------------------------
+
+Four runs on the same placement, each against the cause above, judged at
+the tree step and at global route as before (skew check on the calibrated
+global-route estimate; "detours" counts the clock nets whose global route
+is over 300 um longer than their loads' box, read from the guides):
+
+- c8: zones. A macro row (macros whose heights overlap by half, under
+  100 um apart) cuts a region where at least 16 of the region's sinks lie
+  on each side of it within its span; the region's sinks are then split
+  by side, and gate copies, parts and local trees are drawn within one
+  side, so that no net below a tap crosses the row. Only the upper lane
+  bank row cuts regions: (2, 1) with 292 sinks north and 259 south, and
+  (3, 1) with 231 and 94.
+- c9: c8, and the tree step's balance judged on global routes: a whole
+  global route before the passes, each pass routed incrementally, the
+  routes cleared after them.
+- c10: c8, and every wire of the trunk and H-tree with its upright leg in
+  a column clear of macros (a channel between macros or past a row's
+  end), with repeaters at its corners; one tap for each side of a cut
+  region.
+- c11: c8, and the H-tree's root moved down from the core's centre (on
+  the eastern endmember SRAM) to the nearest point that an upright leg
+  from the ``clk`` pin reaches clear of macros, (1365.1, 833.5) um,
+  between the upper lane bank row and the endmember row; the trunk goes
+  up from the pin first.
+
+=====================  ===============  ===============  ===============  ===============
+global route, slow     c6               c8               c9               c10
+=====================  ===============  ===============  ===============  ===============
+``clk`` earliest,      2.977, 3.596     2.995, 3.510     3.445, 3.874     3.384, 3.920
+latest (ns)
+spread slow, typ,      0.619, 0.503,    0.515, 0.403,    0.429, 0.316,    0.537, 0.432,
+fast (ns)              0.388            0.266            0.223            0.339
+median, 99th           3.257, 3.428     3.210, 3.382     3.617, 3.828     3.620, 3.865
+percentile (ns)
+shift groups 0-3,      0.436, 0.535,    0.487, 0.450,    0.461, 0.402,    0.492, 0.494,
+slow (ns)              0.580, 0.404     0.396, 0.361     0.361, 0.388     0.522, 0.391
+clock nets with a      15               9                9                9
+detour
+tree step: buffers,    4,144, 22.8      4,108, 22.7      4,005, 22.6      4,414, 23.2
+power typ (mW)
+tree step worst        +0.06            +0.03            -0.45            -0.37
+setup slack (ns)
+tree / grt time        6: 644 / 439 s   5: 649 / 507 s   4: 857 / 567 s   3: 712 / 740 s
+=====================  ===============  ===============  ===============  ===============
+
+c8 removes both local detours of c6 (the nets of region (2, 1) now stay on
+one side of the bank row) and the late tail at global route: the 99th
+percentile falls by 0.05 ns and the latest sink by 0.09 ns, and the
+spread is under 0.6 ns at every corner in every mode, at the same cost.
+The detours left are the trunk, the H-tree root, two H-tree branches and
+the tap of region (2, 1), which the tap's nets to both sides of the row
+now cross.
+
+c9 balanced to 3.066 ns on its own global route, but the global route
+stage then routed the H-tree root net differently (its stage 0.733 ns
+against 0.421 ns on c8), which moved every sink 0.45 ns later: a balance
+on a global route depends on the routes of the top nets, which change
+from one global route to the next. Its tree step also ended with -0.45 ns
+of setup at an enable gate of the weight file, repaired on the placement
+estimate after the routes were cleared. Not kept.
+
+c10's upright legs in the channels were routed round the rows all the
+same (a channel leg of 396 um took 1,800 um, the trunk's 524 um leg
+1,692 um): the channels between the macros are full at global route. Its
+corner repeaters added 306 buffers and 0.4 ns of latency. Not kept.
+

@@ -2,7 +2,8 @@
 #
 # clk runs from its pin along a trunk to the core's centre and down one H-tree
 # to a tap in each of columns x rows regions. Each tap drives a copy of every
-# group gate with sinks in its region, and each group gate copy drives copies
+# group gate with sinks in its region, one for each side of a macro row that
+# crosses the region, and each group gate copy drives copies
 # of its group's enable gates and buffers for its own registers, in parts of
 # at most part_size registers. Every gate then drives a local tree of the
 # same depth as the others of its tier, so that every register sees the same
@@ -22,6 +23,8 @@ namespace eval ::regional_tree {
   variable tree_count 0
   variable clones 0
   variable tree_nets {}
+  variable side_ids {}
+  variable min_side 16
 }
 
 proc ::regional_tree::um {value} { return [ord::dbu_to_microns $value] }
@@ -267,6 +270,107 @@ proc ::regional_tree::region_of {iterm} {
   return "$c,$r"
 }
 
+# Rows of macros that a clock net should not cross upright. Over an SRAM
+# only Metal5, which runs across, is free, so an upright crossing goes round
+# the row's end or through a crowded channel between its macros: on run c6 a
+# local net whose loads stood 316 um apart on both sides of the upper lane
+# bank row routed 1,953 um, and its leaves came 0.4 ns late. Macros whose
+# heights overlap by half and whose gap is under 100 um form one row, cut at
+# its middle.
+proc ::regional_tree::barrier_rows {} {
+  variable barriers
+  if {[info exists barriers]} { return $barriers }
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x0 y0 x1 y1
+    set merged 0
+    set index 0
+    foreach row $rows {
+      lassign $row rx0 ry0 rx1 ry1
+      set overlap [expr {min($y1, $ry1) - max($y0, $ry0)}]
+      if {$overlap > 0.5 * min($y1 - $y0, $ry1 - $ry0) && $x0 - $rx1 < [dbu 100]} {
+        lset rows $index [list $rx0 [expr {min($y0, $ry0)}] [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}]]
+        set merged 1
+        break
+      }
+      incr index
+    }
+    if {!$merged} { lappend rows $box }
+  }
+  set barriers {}
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    lappend barriers [list $x0 $x1 [expr {($y0 + $y1) / 2}]]
+    puts [format "regional tree: macro row from %.1f to %.1f um, cut at y %.1f um" [um $x0] [um $x1] [um [expr {($y0 + $y1) / 2}]]]
+  }
+  return $barriers
+}
+
+# The side of each macro row that a pin lies on: n or s where the row spans
+# the pin's x, else x
+proc ::regional_tree::sides {iterm} {
+  lassign [pin_point $iterm] x y
+  set key ""
+  foreach row [barrier_rows] {
+    lassign $row x0 x1 cut
+    append key [expr {$x < $x0 || $x > $x1 ? "x" : ($y > $cut ? "n" : "s")}]
+  }
+  return $key
+}
+
+# The macro rows that cut a region: those with at least min_side of the
+# region's sinks on each side, within the row's span
+proc ::regional_tree::find_cuts {region_sinks} {
+  variable cuts
+  variable min_side
+  set cuts {}
+  dict for {region iterms} $region_sinks {
+    set counts {}
+    foreach iterm $iterms {
+      set index 0
+      foreach side [split [sides $iterm] ""] {
+        dict incr counts "$index,$side"
+        incr index
+      }
+    }
+    set cutting {}
+    for {set index 0} {$index < [llength [barrier_rows]]} {incr index} {
+      if {[dict exists $counts "$index,n"] && [dict exists $counts "$index,s"] &&
+          [dict get $counts "$index,n"] >= $min_side && [dict get $counts "$index,s"] >= $min_side} {
+        lappend cutting $index
+        lassign [lindex [barrier_rows] $index] x0 x1 cut
+        puts [format "regional tree: region %s cut at y %.1f um (%d sinks north, %d south)" \
+          $region [um $cut] [dict get $counts "$index,n"] [dict get $counts "$index,s"]]
+      }
+    }
+    dict set cuts $region $cutting
+  }
+}
+
+# A region's sinks on one side of every macro row that cuts it: gate copies,
+# parts and local trees are drawn within one zone, so that no net below a
+# tap crosses a macro row. A sink beside a row's end takes the side of the
+# row's cut line.
+proc ::regional_tree::zone_of {iterm} {
+  variable cuts
+  variable side_ids
+  set region [region_of $iterm]
+  lassign [pin_point $iterm] x y
+  set key ""
+  foreach index [dict get $cuts $region] {
+    lassign [lindex [barrier_rows] $index] x0 x1 cut
+    append key [expr {$y > $cut ? "n" : "s"}]
+  }
+  if {![dict exists $side_ids $key]} { dict set side_ids $key [dict size $side_ids] }
+  return "$region,[dict get $side_ids $key]"
+}
+
 # Parts of at most part_size sinks within part_span (half perimeter), halved
 # along the longer side until both hold
 proc ::regional_tree::compact_parts {iterms} {
@@ -326,29 +430,37 @@ proc ::regional_tree::build {} {
   }
   if {[dict size $group_gates] != 4} { error "found [dict size $group_gates] group clock gates on clk, the design has 4" }
 
-  # Sinks by group and region: direct ones keyed {group region}, behind an
-  # enable gate keyed {group gate region}
+  # Sinks by group and zone (region and side of the macro rows): direct ones
+  # keyed {group zone}, behind an enable gate keyed {group gate zone}
   set direct {}
   set gated {}
   set region_sinks {}
+  set grouped {}
   dict for {group gate} $group_gates {
     foreach iterm [loads [[$gate findITerm GCLK] getNet]] {
       set inst [$iterm getInst]
       if {[is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
         foreach sink [loads [[$inst findITerm GCLK] getNet]] {
-          set region [region_of $sink]
-          dict lappend gated [list $group [$inst getName] $region] $sink
-          dict lappend region_sinks $region $sink
+          lappend grouped [list $group [$inst getName] $sink]
+          dict lappend region_sinks [region_of $sink] $sink
         }
       } else {
-        set region [region_of $iterm]
-        dict lappend direct [list $group $region] $iterm
-        dict lappend region_sinks $region $iterm
+        lappend grouped [list $group "" $iterm]
+        dict lappend region_sinks [region_of $iterm] $iterm
       }
     }
   }
   foreach iterm $clock_sinks {
     dict lappend region_sinks [region_of $iterm] $iterm
+  }
+  find_cuts $region_sinks
+  foreach entry $grouped {
+    lassign $entry group name iterm
+    if {$name eq ""} {
+      dict lappend direct [list $group [zone_of $iterm]] $iterm
+    } else {
+      dict lappend gated [list $group $name [zone_of $iterm]] $iterm
+    }
   }
 
   # Trunk from the pin to the centre, then the H-tree
@@ -360,7 +472,7 @@ proc ::regional_tree::build {} {
   set root [new_buffer clock_tree_root $buffer $arrived $middle]
   set taps [htree $root $middle 0 0 $columns $rows]
 
-  # Largest region of each group and of each enable gate
+  # Largest zone of each group and of each enable gate
   set group_counts {}
   set enable_counts {}
   dict for {key iterms} $direct {
@@ -379,7 +491,7 @@ proc ::regional_tree::build {} {
   dict for {group gate} $group_gates {
     set main [largest [dict get $group_counts $group]]
     dict for {region count} [dict get $group_counts $group] {
-      set tap_net [dict get $taps $region]
+      set tap_net [dict get $taps [join [lrange [split $region ,] 0 1] ,]]
       set sinks {}
       if {[dict exists $direct [list $group $region]]} { lappend sinks {*}[dict get $direct [list $group $region]] }
       dict for {key iterms} $gated {
@@ -391,9 +503,9 @@ proc ::regional_tree::build {} {
         set copy $gate
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $tap_net
-        place $gate $point
+        place $gate $point $sinks
       } else {
-        set copy [clone_gate $gate $suffix $tap_net $point]
+        set copy [clone_gate $gate $suffix $tap_net $point $sinks]
       }
       set group_net [[$copy findITerm GCLK] getNet]
       lappend tree_nets $group_net
