@@ -285,25 +285,28 @@ is over 300 um longer than their loads' box, read from the guides):
   between the upper lane bank row and the endmember row; the trunk goes
   up from the pin first.
 
-=====================  ===============  ===============  ===============  ===============
-global route, slow     c6               c8               c9               c10
-=====================  ===============  ===============  ===============  ===============
-``clk`` earliest,      2.977, 3.596     2.995, 3.510     3.445, 3.874     3.384, 3.920
+=================  =============  =============  =============  =============  =============
+global route,      c6             c8             c9             c10            c11
+slow
+=================  =============  =============  =============  =============  =============
+``clk`` earliest,  2.977, 3.596   2.995, 3.510   3.445, 3.874   3.384, 3.920   3.143, 3.795
 latest (ns)
-spread slow, typ,      0.619, 0.503,    0.515, 0.403,    0.429, 0.316,    0.537, 0.432,
-fast (ns)              0.388            0.266            0.223            0.339
-median, 99th           3.257, 3.428     3.210, 3.382     3.617, 3.828     3.620, 3.865
+spread slow, typ,  0.619, 0.503,  0.515, 0.403,  0.429, 0.316,  0.537, 0.432,  0.653, 0.538,
+fast (ns)          0.388          0.266          0.223          0.339          0.438
+median, 99th       3.257, 3.428   3.210, 3.382   3.617, 3.828   3.620, 3.865   3.462, 3.730
 percentile (ns)
-shift groups 0-3,      0.436, 0.535,    0.487, 0.450,    0.461, 0.402,    0.492, 0.494,
-slow (ns)              0.580, 0.404     0.396, 0.361     0.361, 0.388     0.522, 0.391
-clock nets with a      15               9                9                9
+shift groups 0-3,  0.436, 0.535,  0.487, 0.450,  0.461, 0.402,  0.492, 0.494,  0.711, 0.598,
+slow (ns)          0.580, 0.404   0.396, 0.361   0.361, 0.388   0.522, 0.391   0.499, 0.653
+clock nets with a  15             9              9              9              8
 detour
-tree step: buffers,    4,144, 22.8      4,108, 22.7      4,005, 22.6      4,414, 23.2
-power typ (mW)
-tree step worst        +0.06            +0.03            -0.45            -0.37
+tree step:         4,144, 22.8    4,108, 22.7    4,005, 22.6    4,414, 23.2    4,157, 22.9
+buffers, power
+typ (mW)
+tree step worst    +0.06          +0.03          -0.45          -0.37          -0.45
 setup slack (ns)
-tree / grt time        6: 644 / 439 s   5: 649 / 507 s   4: 857 / 567 s   3: 712 / 740 s
-=====================  ===============  ===============  ===============  ===============
+tree / grt time    6: 644 / 439   5: 649 / 507   4: 857 / 567   3: 712 / 740   3: 629 / 649
+(s)
+=================  =============  =============  =============  =============  =============
 
 c8 removes both local detours of c6 (the nets of region (2, 1) now stay on
 one side of the bank row) and the late tail at global route: the 99th
@@ -325,4 +328,13 @@ c10's upright legs in the channels were routed round the rows all the
 same (a channel leg of 396 um took 1,800 um, the trunk's 524 um leg
 1,692 um): the channels between the macros are full at global route. Its
 corner repeaters added 306 buffers and 0.4 ns of latency. Not kept.
+
+c11's trunk reached its root without a detour, but the root, in the 40 um
+channel between the upper lane bank row and the endmember row, could not
+leave it cleanly: its net routed 2,542 um for a box of 1,534 um, the
+stage after it took 0.884 ns, and repair put a buffer on the trunk. The
+median came 0.25 ns later than c8's and the spread grew to 0.653 ns. Not
+kept.
+
+c8 is the structure that goes on: it was routed next (below).
 

@@ -56,3 +56,7 @@ clock-c6,2982301,2730x1950,"tree step and global route of the regional tree r13 
 clock-c7,2982301,2730x1950,"tree step of c6 with the fast balance pass at 0.3 ns: no fast buffers, clk 2.818 to 3.366 ns slow against c6's 2.991 to 3.366; stopped after the tree step, setting reverted",,,,,,,,,,,clock_structure_flow.rst
 clock-c6-routed,2982301,2730x1950,"c6 through detailed route and the flow's finish, then sign-off's parasitics and the skew check: clk 3.010 to 3.868 ns slow (0.859), 0.631 typ, 0.498 fast before any ECO; mean clk arrival 3.300 ns slow before derate",,,,,,0,0,,,,clock_structure_flow.rst
 eco-unchain-trial,2982301,2730x1950,"the ECO's first steps on c6's routed database with sign-off's parasitics, with a trial step that takes the tree step's chains out of late branches: 2 buffers taken out; the balance then added 493 buffers towards 3.684 ns; step not kept",,,,,,,,,,,clock_structure_flow.rst
+clock-c8,2982301,2730x1950,"tree step and global route with gate copies, parts and local trees on one side of a macro row that cuts a region (scripts of f82efac): clk 2.995 to 3.510 ns at global route (0.515 slow, 0.403 typ, 0.266 fast), every shift group within 0.49 ns, 9 clock nets with a detour against 15",0.03,,,,0.05,0,,,,,clock_structure_flow.rst
+clock-c9,2982301,2730x1950,"c8 with the tree step's balance on global routes: clk 3.445 to 3.874 ns at global route (0.429 slow), the H-tree root routed differently at the global route stage and every sink 0.45 ns later; tree step setup -0.45 ns; not kept",-0.45,,,,0.05,0,,,,,clock_structure_flow.rst
+clock-c10,2982301,2730x1950,"c8 with upright legs of the trunk and H-tree in clear columns and corner repeaters: channel legs still routed round the rows, clk 3.384 to 3.920 ns at global route (0.537 slow), 306 more buffers; not kept",-0.37,,,,0.05,0,,,,,clock_structure_flow.rst
+clock-c11,2982301,2730x1950,"c8 with the H-tree root moved to the channel below the endmember row: root net 2,542 um for a 1,534 um box, clk 3.143 to 3.795 ns at global route (0.653 slow); not kept",-0.45,,,,0.05,0,,,,,clock_structure_flow.rst
