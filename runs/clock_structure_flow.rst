@@ -338,3 +338,35 @@ kept.
 
 c8 is the structure that goes on: it was routed next (below).
 
+Detailed route of c8
+--------------------
+
+c8 went through detailed routing and the flow's finish on six threads (the
+route step 3,448 s, global routing included; finish 365 s), then sign-off's
+``--only parasitics`` (934 s) and the skew check on its extraction. The
+router ended with 0 violations and 6,761,458 um of wire (c6: 6,792,576 um).
+
+==========================  ===================  ==========================
+routed, extracted,          c6 ``clk``, func     c8 ``clk``, func; shift
+before any ECO                                   groups 0-3
+==========================  ===================  ==========================
+slow                        3.010-3.868,         3.089-3.579, 0.490 ns;
+                            0.859 ns             0.500, 0.370, 0.449, 0.413
+typical                     0.631 ns             0.362 ns; 0.340, 0.306,
+                                                 0.299, 0.294
+fast                        0.498 ns             0.259 ns; 0.237, 0.179,
+                                                 0.233, 0.206
+mean, median, 99th          3.300, 3.296,        3.344, 3.332, 3.550
+percentile, slow (ns)       3.621
+==========================  ===================  ==========================
+
+Every clock of every mode now spreads under 0.6 ns at every corner before
+the ECO, the target of release 1.2 (the skew check passes on all 15 items).
+The late tail is gone: the 99th percentile sits 0.22 ns above the median
+(c6: 0.33 ns) and the latest sink 0.25 ns (c6: 0.57 ns). The mean arrival
+rose by 0.044 ns. With the ECO's balance tolerance of 0.45 ns from the
+latest sink, only the sinks under 3.129 ns (under 1%) would be delayed.
+
+SRAM clock pins against their capture registers (review finding CS-2): the
+pixel buffer 0.209 ns and lane 1's bank 0.292 ns, the others under 0.16 ns.
+

@@ -60,3 +60,4 @@ clock-c8,2982301,2730x1950,"tree step and global route with gate copies, parts a
 clock-c9,2982301,2730x1950,"c8 with the tree step's balance on global routes: clk 3.445 to 3.874 ns at global route (0.429 slow), the H-tree root routed differently at the global route stage and every sink 0.45 ns later; tree step setup -0.45 ns; not kept",-0.45,,,,0.05,0,,,,,clock_structure_flow.rst
 clock-c10,2982301,2730x1950,"c8 with upright legs of the trunk and H-tree in clear columns and corner repeaters: channel legs still routed round the rows, clk 3.384 to 3.920 ns at global route (0.537 slow), 306 more buffers; not kept",-0.37,,,,0.05,0,,,,,clock_structure_flow.rst
 clock-c11,2982301,2730x1950,"c8 with the H-tree root moved to the channel below the endmember row: root net 2,542 um for a 1,534 um box, clk 3.143 to 3.795 ns at global route (0.653 slow); not kept",-0.45,,,,0.05,0,,,,,clock_structure_flow.rst
+clock-c8-routed,2982301,2730x1950,"c8 through detailed route and the flow's finish, then sign-off's parasitics and the skew check: clk 3.089 to 3.579 ns slow (0.490), 0.362 typ, 0.259 fast before any ECO, every shift group within 0.500 ns at every corner; mean clk arrival 3.344 ns slow before derate",,,,,,0,0,,,,clock_structure_flow.rst
