@@ -136,22 +136,59 @@ def scan_loads(net, seen=None):
 
 
 class Clocks:
-    """Scan group of a clock pin, traced back to one of the four group gates in u_clkrst."""
+    """Scan group of a clock pin, traced back to a group gate in u_clkrst.
+
+    The clock structure copies each group gate to the regional taps that have
+    sinks of its group (u_cell_region*), so a group may have several gates; all
+    copies of a group must take the same enable and test enable, else they are
+    not one clock. Copies that differ are listed in problems, which check_scan
+    records as the item "group clock gates".
+    """
 
     def __init__(self, block):
         self.gates = {}
+        self.problems = []
+        copies = {}
         for inst in block.getInsts():
             name = plain(inst.getName())
             if not name.startswith("u_clkrst.") or not CLOCK_GATE.match(inst.getMaster().getName()):
                 continue
             if self.source(inst.findITerm("CLK")) != ("port", "clk"):
                 continue
-            index = re.search(r"(\d+)\D*$", name)
+            index = re.search(r"g_group\[(\d+)\]", name)
             if index is None:
                 raise RuntimeError(f"no group index in clock gate {name}")
             self.gates[inst.getId()] = int(index.group(1))
-        if sorted(self.gates.values()) != [0, 1, 2, 3]:
-            raise RuntimeError(f"expected four group gates in u_clkrst, found groups {sorted(self.gates.values())}")
+            copies.setdefault(int(index.group(1)), []).append(inst)
+        if sorted(copies) != [0, 1, 2, 3]:
+            raise RuntimeError(f"expected group gates of groups 0 to 3 in u_clkrst, found groups {sorted(copies)}")
+        self.copies = {group: len(insts) for group, insts in sorted(copies.items())}
+        for group, insts in sorted(copies.items()):
+            enables = {}
+            for inst in insts:
+                enables.setdefault(self.enable(inst), []).append(plain(inst.getName()))
+            if len(enables) > 1:
+                kinds = sorted(enables.values(), key=len)
+                self.problems.append(f"the {len(insts)} gates of group {group} take {len(enables)} different enables, "
+                                     f"such as {kinds[0][0]} against {kinds[-1][0]}")
+
+    @staticmethod
+    def enable(inst):
+        """The enable and test enable of a clock gate: the root net of each through buffers, or a tie cell's kind."""
+        key = []
+        for pin in ("GATE", "SCE"):
+            net = inst.findITerm(pin).getNet()
+            if net is None:
+                key.append((pin, "open"))
+                continue
+            root, inversions = buffer_root(net)
+            source = driver(root) if root is not None else None
+            if source is not None and not isinstance(source, odb.dbBTerm) and \
+                    source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+                key.append((pin, source.getInst().getMaster().getName()))
+            else:
+                key.append((pin, root.getName() if root is not None else "open", inversions % 2))
+        return tuple(key)
 
     def source(self, iterm, depth=0):
         net = iterm.getNet()
@@ -480,6 +517,10 @@ def check_scan(block, chain_file):
             roots[key] = roots.get(key, 0) + 1
     record("scan enable", list(roots) == ["u_clkrst.test_en"],
            ", ".join(f"{count} SCE from {key}" for key, count in roots.items()))
+
+    record("group clock gates", not clocks.problems, "; ".join(clocks.problems) or
+           ", ".join(f"group {group} {count} gate{'s' if count > 1 else ''}" for group, count in clocks.copies.items()) +
+           ", every copy of a group on its enable and test enable")
 
     chains, problems, visited = trace_chains(block, clocks)
 

@@ -22,6 +22,8 @@ INVERTER = re.compile(r"^sg13g2_inv_")
 
 def write_definition(block, path, source):
     clocks = floorplan.Clocks(block)
+    if clocks.problems:
+        raise RuntimeError("the group clock gates differ: " + "; ".join(clocks.problems))
     chains, problems, _ = floorplan.trace_chains(block, clocks)
     if problems:
         raise RuntimeError("the database chains cannot be traced: " + "; ".join(problems[:4]))

@@ -189,6 +189,25 @@ def raw_enable(block, files):
             return
 
 
+@case("group clock gates")
+def copy_on_other_enable(block, files):
+    """A copy of group 1's gate at a tap, whose enable is group 2's."""
+    db = block.getDataBase()
+    gates = {}
+    for inst in block.getInsts():
+        match = re.match(r"u_clkrst/g_group\\?\[(\d)\\?\]\.u_gate/u_cell$", inst.getName())
+        if match:
+            gates[int(match.group(1))] = inst
+    original, other = gates[1], gates[2]
+    copy = odb.dbInst_create(block, original.getMaster(), original.getName() + "_region_bad")
+    copy.findITerm("CLK").connect(original.findITerm("CLK").getNet())
+    copy.findITerm("GATE").connect(other.findITerm("GATE").getNet())
+    copy.findITerm("SCE").connect(original.findITerm("SCE").getNet())
+    copy.findITerm("GCLK").connect(odb.dbNet_create(block, "bad_copy_gclk"))
+    copy.setLocation(*original.getLocation())
+    copy.setPlacementStatus("PLACED")
+
+
 def chain_cells(files):
     chains = {}
     for line in open(files["chains"]):
