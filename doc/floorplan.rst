@@ -215,6 +215,30 @@ group tier's two levels.
 On the placement of 2982301 this gave 49 group gates (4 originals and 45
 copies) and 498 enable and second-level gates (123 originals) in run c6.
 
+Zones
+~~~~~
+
+Over an SRAM only Metal5, which runs across, is free for signal wire, and
+the channels between the macros of a row are full at global routing, so a
+clock net with loads on both sides of a macro row routes round the row's
+end. On run c6 two such nets in the region east of the keep-out routed
+1,953 and 1,936 um for loads within 316 and 625 um, and their registers
+came 0.4 to 0.5 ns late, which the placement estimate that the balance
+uses did not see. The structure therefore treats macros whose heights
+overlap by half and whose gaps are under 100 um as a row, cut at its
+middle, and a row cuts a region when at least 16 of the region's sinks
+lie on each side of it within its span. The sinks of a cut region are split
+by side into zones, and the gate copies, parts and local trees are drawn
+within one zone, so that no net below a tap crosses the row; a sink beside
+a row's end takes the side of the row's cut line. On the placement of
+2982301 only the upper lane bank row cuts regions, the two east of the
+keep-out (292 sinks north and 259 south, 231 and 94). The tap's own nets
+to the gate copies on both sides still cross it. This is run c8
+(``runs/clock_structure_flow.rst``), which took the late tail away at no
+cost in buffers or power: routed and extracted before the ECO, ``clk``
+spreads 0.490, 0.362 and 0.259 ns at slow, typical and fast, and every
+scan clock under 0.5 ns.
+
 The four groups thus share one H-tree, and a group's gates and trees
 overlap another group's only inside a region. The scan groups keep their
 units, so the RTL and the chains do not change. The APB clock mux stays

@@ -370,3 +370,63 @@ latest sink, only the sinks under 3.129 ns (under 1%) would be delayed.
 SRAM clock pins against their capture registers (review finding CS-2): the
 pixel buffer 0.209 ns and lane 1's bank 0.292 ns, the others under 0.16 ns.
 
+The outline: runs s1 and s2
+---------------------------
+
+The ECO and sign-off rehearsal on c6 (``runs/eco_signoff_rehearsal_c6.rst``)
+found the block's standard cells 78,600 um2 (4.3%) smaller with the
+regional tree than in release 1.1, so that utilization over the outline of
+RTL freeze falls to 50.74% against 53% within 1 point. The outline is
+computed by ``flow/floorplan.py`` from a measured cell area, at 53%.
+
+- s1: the outline computed from the cell area of the rehearsal
+  (1,732,498 um2, measured after the ECO, so without the 3% growth that
+  the release 1.1 outline allowed for the ECO): a die of 2,674 x 1,910 um
+  (5,107,340 um2, against 5,323,500), the floorplan, placement, tree step
+  and global route run again from release 1.1's synthesized netlist with
+  the scripts of commit 6541b52 (structure of c8), six threads.
+- s2: s1's placement with a trunk that keeps clear of the macro rows
+  (``flow/cts/trunk_path.tcl``: a grid search from the ``clk`` pin to the
+  root, which stands at the nearest edge of the macro row that the core's
+  centre falls on, with a repeater at each corner). On s1 the trunk's
+  second net, crossing the upper lane bank row and the endmember row,
+  routed 2,333 um for 803 um.
+
+=====================  ===============  ===============  ===============
+global route, slow     c8 (outline of   s1 (2,674 x      s2 (s1, trunk
+                       release 1.1)     1,910 um)        clear of rows)
+=====================  ===============  ===============  ===============
+``clk`` earliest,      2.995, 3.510     3.290, 3.781     3.136, 3.799
+latest (ns)
+spread slow, typ,      0.515, 0.403,    0.491, 0.401,    0.662, 0.576,
+fast (ns)              0.266            0.330            0.493
+median, 99th           3.210, 3.382     3.423, 3.704     3.269, 3.732
+percentile (ns)
+shift groups 0-3,      0.487, 0.450,    0.483, 0.408,    0.532, 0.522,
+slow (ns)              0.396, 0.361     0.454, 0.363     0.662, 0.584
+clock nets with a      9                10               11
+detour
+tree step: buffers,    4,108, 22.7      3,507, 24.6      3,533, 24.7
+power typ (mW)
+tree step worst        +0.03            +0.05            +0.05
+setup slack (ns)
+=====================  ===============  ===============  ===============
+
+s1 routed globally without overflow (Metal2 45.68%, Metal3 44.60%, Metal4
+19.19%, Metal5 22.69% used) and spread every clock under 0.6 ns, with 601
+fewer tree buffers, but its median arrival is 0.21 ns later than c8's: the
+root stage takes 0.744 ns (c8: 0.421 ns), since the trunk's second net and
+the root's net route 2,333 and 2,376 um for boxes of 803 and 1,449 um. The
+regions east of the keep-out are cut by the upper lane bank row as on
+c8, and region (3, 3) by the Gram SRAM (21 sinks north, 23 south). The
+tree step's clock power at default activity is 1.9 mW higher than c8's
+with fewer buffers; not diagnosed.
+
+s2's trunk took the root's output from 1.107 to 0.939 ns and the median
+to 3.269 ns, but the tap of region (2, 1), whose nets now reached its
+gate copies on both sides of the bank row through a 1,915 um detour,
+made a late tail (99th percentile 3.732 ns) and a spread of 0.662 ns.
+The trunk is kept as a trial script, not in the flow.
+
+s1 went on to detailed routing (below, if it finished in this session).
+
