@@ -110,75 +110,72 @@ Closed, each with its run record:
   routed database (`runs/shift_ir_rail_stacks.rst`).
 
 Release 1.2, in progress: a clock structure built by script from the
-floorplan (`doc/floorplan.rst`, Clock structure; record
-`runs/clock_structure_trials.rst`). `clk` runs from its pin along a trunk
-to the core's centre and down one H-tree to a tap in each of 16 regions,
-where copies of the group gates and enable gates sit, each with a local
-tree of fixed depth; the tree builder builds only the APB registers' tree,
-and the upper clock nets route on Metal4 and Metal5. It has passed the
-tree stage, global and detailed routing (0 violations) on the placement of
-2982301, not yet the ECO, a whole `make signoff` or sign-off's checks, so
-none of its figures stands in the table above. Its figures so far, slow corner, calibrated estimates:
+floorplan (`doc/floorplan.rst`, Clock structure; records
+`runs/clock_structure_trials.rst` and `runs/clock_structure_flow.rst`).
+`clk` runs from its pin along a trunk to the core's centre and down one
+H-tree to a tap in each of 16 regions, where copies of the group gates and
+enable gates sit, each with a local tree of fixed depth; where a row of
+SRAMs cuts a region, gate copies, parts and local trees stay on one side
+of it (zones); the tree builder builds only the APB registers' tree, and
+the upper clock nets route on Metal4 and Metal5. It has not been through a
+whole `make signoff`, so none of its figures stands in the table above.
+Its figures so far, slow corner unless stated:
 
-| figure | release 1.1 (tree step of the base flow) | regional tree |
-|---|---|---|
-| mean clock arrival after the tree step | 4.399 ns | 3.284 ns |
-| median clock arrival at global route | 4.768 ns | 3.257 ns |
-| clock buffers after the tree step | 5,774 (195,835 um2) | 4,144 (120,908 um2) |
-| clock power, OpenSTA, default activity, typical | 32.9 mW | 22.8 mW |
-| `clk` spread at global route (project skew check), slow, typical, fast | 1.430, 1.137, 0.965 ns | 0.619, 0.503, 0.388 ns |
-| largest shift group spread at global route, slow | 1.430 ns | 0.580 ns |
-| routed `clk` spread before the ECO, sign-off's extraction, slow, typical, fast | 1.152 ns slow (signoff-13) | 0.859, 0.631, 0.498 ns |
-| mean `clk` arrival on sign-off's extraction, slow | 5.011 ns after the ECO (sign-off's latency, signoff-13) | 3.300 ns before the ECO, before derate |
+| figure | release 1.1 | regional tree | run |
+|---|---|---|---|
+| routed `clk` spread before the ECO, sign-off's extraction, slow, typical, fast | 1.152 ns slow (signoff-13) | 0.490, 0.362, 0.259 ns | c8 |
+| largest shift group spread, same | - | 0.500 ns | c8 |
+| mean `clk` arrival on sign-off's extraction, before the ECO | - | 3.344 ns | c8 |
+| ECO balance buffers | 697 | 2 (c8), 493 (c6) | reh8, rehearsal on c6 |
+| sign-off's clock latency | 5.011 ns | 3.443 ns | rehearsal on c6 |
+| clock power, unmixing workload (total) | 43.54 mW (78.95) | 28.06 mW (63.41) | rehearsal on c6 |
+| setup, hold slack, worst mode | +0.0855, +0.0280 ns | +0.0386, +0.0457 ns | rehearsal on c6 |
+| shift IR, VDD at the script's power | 1.573% at 145.0 mW | 1.562% at 139.0 mW | rehearsal on c6 |
+| utilization over the core less the keep-out | 52.27% | 50.74% | rehearsal on c6 |
+| clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
 
-The regional tree's figures are run c6 (record
-`runs/clock_structure_flow.rst`, routed to GDS without an ECO), the release
-1.1 figures the base flow at 132afff on the same machine where no run is
-named, both on the placement of 2982301 and from the
-scripts of commit 8e80a8c (its comments changed after the run; the runs before c6 used earlier states of those scripts, as the record says).
+Runs c6 and c8 are the tree step, global and detailed routing of the
+structure on the placement of 2982301 (c6 before the zones, c8 with them,
+scripts of commits 8e80a8c and f82efac). The rehearsal is the ECO, the
+electrical round, sign-off and the project's checks on c6's routed
+database with the scripts of e360c8a (`runs/eco_signoff_rehearsal_c6.rst`);
+it judged neither equivalence nor gate-level simulation, since its folder
+held no synthesized netlist. reh8 is the same ECO on c8's routed database
+(its balance step only, as far as it got in this session).
 
 What is open, in order of work:
 
-- Release 1.2: detailed routing, the ECO and a whole `make signoff` of the
-  regional tree, whose targets are a sign-off clock latency of at most
-  3.5 ns, clock power of at most 30 mW, a routed spread of at most 0.6 ns
-  before the ECO and at most 100 balance buffers from the ECO. The ECO's
-  antenna margin (a diode for every gate over 90% of its ratio) and its
-  fallback margin are part of that release run. From the figures at global
-  route the latency is expected near 3.4 ns and the clock power near 30 mW,
-  so the power target may be missed (`doc/floorplan.rst`, Clock structure,
-  Expected figures); the tree step's 1,580 balance buffers are where power
-  can still be saved.
-- On the regional tree, `clk` spreads 0.619 ns at the slow corner on the
-  global-route estimate and, routed and extracted before the ECO, 0.859 ns
-  at slow and 0.631 ns at typical against the 0.6 ns target of release 1.2
-  (0.498 ns at fast); the latest sinks are in the active-set unit's
-  multiply-accumulate units (group 2), where the tree step's balance put
-  0.42 ns of chain buffers on a branch that was early on the placement
-  estimate and came out late once routed, and whose leaf wire around the
-  lane banks took 0.4 ns more than estimated. On that database the ECO's
-  balance added 493 buffers (target at most 100); taking the tree step's
-  chains out of late branches reached only two buffers, since the late
-  sinks share their chains with branches that are not late
-  (`runs/clock_structure_flow.rst`, Detailed route of c6). The leaves of the
-  late tail need a fix before the release run.
+- Release 1.2's release run: `make signoff NUM_CORES=12` from a clean
+  checkout, at the start of a session. Before it, three questions from
+  the rehearsal:
+  - Utilization: the regional tree takes about 78,600 um2 (4.3%) of cells
+    out of the block, so over the outline of RTL freeze utilization is
+    50.74% against 53% within 1 point, and the layout check fails on it.
+    An outline re-sized from the new cell area (trial s1, 2,674 x 1,910
+    um) routes globally without overflow with every clock under 0.6 ns,
+    but its median clock arrival is 0.21 ns later than on the old outline
+    (trunk and root nets routed round the macro rows), which puts the
+    3.5 ns latency target at risk; s1's detailed route was started.
+  - Setup: +0.0386 ns at sign-off against release 1.1's +0.0855 ns. The
+    ECO repairs to a margin of 0.1 ns in its own session (+0.13 ns there),
+    and the electrical round's extraction read +0.04 ns: 0.09 ns are lost
+    between the ECO's estimate and the extraction of the rerouted database.
+  - Latency on c8: its mean arrival before the ECO is 0.044 ns later than
+    c6's, so sign-off's latency is expected near 3.49 ns on the old outline.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
-  the structure script, as the plan's SRAM read margin assumes; on the
-  global-route estimate of c6 every pin is within 0.2 ns of its registers,
-  on c5 the pixel buffer was not (0.26 ns). The skew check reports this
-  figure without failing on it (review finding CS-2 in
-  `doc/design_review.rst`).
-- The enable of an enable gate copy loses the gate's lead of one gate and
-  two buffer levels from its cycle; the tail gates of the working inverse
-  Gram file missed setup by 0.37 ns after the tree step of c5 and met it on
-  c6 with 0.06 ns, left to the ECO's repair.
-
+  the structure script, as the plan's SRAM read margin assumes; on c8's
+  extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
+  ns from their capture registers. The skew check reports this figure
+  without failing on it (review finding CS-2 in `doc/design_review.rst`).
+- The layout and chain checks counted exactly four group gates and stopped
+  on the regional tree's copies; corrected (a group may have several gates,
+  which must share their enables, with a bad input of its own), and run on
+  the rehearsal's database, not yet in a release run.
 - The ECO's fallback now picks its nets with the same 20% margin as
   `repair_design`, and the ECO gives every gate pin over 90% of its antenna
-  ratio a diode by script (`runs/eco_antenna_margin.rst`: on release 1.1's
-  routed base, 49 nets buffered, 73 diodes on 65 nets, the worst pin left
-  at 89.9%, 0 router and antenna violations). Both have run in an ECO but
-  not through sign-off; the release run of 1.2 signs them off.
+  ratio a diode by script (`runs/eco_antenna_margin.rst`; on the rehearsal
+  73 nets got 80 diodes, the worst pin left at 89.6%, 0 router and antenna
+  violations). Not yet through a release run.
 - In release 1.1 the routed tree spreads clk by 1.15 ns before the ECO
   (3.950 to 5.102 ns slow), where the tree step left one target of 4.133
   ns on the placement estimate; the ECO's balance closes it with 697
