@@ -76,8 +76,24 @@ the mean arrival of ``clk`` in shift mode at slow (3.443 ns; in func mode
 The setup figure misses the target: the worst path, 0.0386 ns, runs from
 ``u_aset/g_mac[0].u_mac/scaled[1]`` to
 ``u_aset/u_wfile/g_column[12].candidate[241]`` at slow in every mode; the
-ECO's session had read +0.13 ns after its repair to a margin of 0.1 ns.
-Not yet diagnosed.
+ECO's session had read +0.13 ns after its repair to a margin of 0.1 ns,
+and the electrical round's session on the new extraction +0.04 ns. The
+launch clock of that path runs through three of the ECO's balance buffers
+(``eco_clock_balance_183`` to ``185``, 0.375 ns) behind the group 2 gate
+copy of region (1, 2): the ECO's balance of c6's late tail delayed the
+launch register by more than the repair after it won back once routed::
+
+    u_clkrst/g_group[2].u_gate/u_cell_region1_2/GCLK   1.991
+    eco_clock_balance_183/X (sg13g2_buf_2)             2.120
+    eco_clock_balance_184/X (sg13g2_buf_2)             2.233
+    eco_clock_balance_185/X (sg13g2_buf_4)             2.365
+    ...
+    u_aset/g_mac[0].u_mac/scaled[1]/CLK                3.661
+    u_aset/u_wfile/g_column[12].candidate[241]/D      11.075  (slack +0.0386)
+
+On c8, whose routed tree has no late tail, the ECO's balance added 2
+buffers, so this cause does not carry over; c8's own sign-off slack was
+not measured in this session.
 
 Project checks
 --------------

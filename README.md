@@ -156,10 +156,11 @@ What is open, in order of work:
     but its median clock arrival is 0.21 ns later than on the old outline
     (trunk and root nets routed round the macro rows), which puts the
     3.5 ns latency target at risk; s1's detailed route was started.
-  - Setup: +0.0386 ns at sign-off against release 1.1's +0.0855 ns. The
-    ECO repairs to a margin of 0.1 ns in its own session (+0.13 ns there),
-    and the electrical round's extraction read +0.04 ns: 0.09 ns are lost
-    between the ECO's estimate and the extraction of the rerouted database.
+  - Setup: +0.0386 ns at sign-off on the rehearsal against release 1.1's
+    +0.0855 ns. The worst path's launch clock carries three of the ECO's
+    493 balance buffers (0.375 ns), put there to meet c6's late tail; on
+    c8 the ECO's balance adds 2 buffers, so the cause should not carry
+    over, but c8's sign-off slack has not been measured.
   - Latency on c8: its mean arrival before the ECO is 0.044 ns later than
     c6's, so sign-off's latency is expected near 3.49 ns on the old outline.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
