@@ -375,6 +375,35 @@ not run in the review.
        ``u_bank[1]`` and ``u_endm[1]``, whose LEF blocks Metal4.
      - minor
      - Branch points and repeaters move off macros like every tree cell
-       (CS-1). The trunk column is not yet chosen clear of macros.
+       (CS-1). The trunk column is not yet chosen clear of macros: moving
+       the root below the endmember row (c11) and running upright legs in
+       the channels between macros (c10) made the routes longer, and a
+       trunk searched clear of the macro rows (s2, ``flow/cts/trunk_path.tcl``)
+       took 0.17 ns off the root's arrival at global route but is not in
+       the flow.
      - Global-route length of the trunk and H-tree nets against their
-       straight length, in the record of the release run.
+       straight length (runs c8 to c11, s1, s2); the record of the release
+       run.
+   * - CS-5
+     - A local net of region (2, 1) with loads on both sides of the upper
+       lane bank row routed round the row (1,953 um for loads within
+       316 um), which the tree step's placement estimate did not see; its
+       registers came up to 0.57 ns after the median once routed (c6), and
+       the ECO's balance then added 493 buffers.
+     - major
+     - Zones: gate copies, parts and local trees drawn on one side of a
+       macro row that cuts a region (c8).
+     - c8 routed and extracted before the ECO: ``clk`` 0.490, 0.362 and
+       0.259 ns, every shift group within 0.500 ns; the ECO's balance on c8
+       added 2 buffers.
+   * - CS-6
+     - The layout check and the chain tracer took a register's scan group
+       from exactly four group gates, and stopped on the regional tree's
+       copies (seen in the rehearsal on c6).
+     - major
+     - A group may have several gates, found by ``g_group[g]`` in the
+       name; the new item "group clock gates" fails when the copies of one
+       group take different enables.
+     - ``tests/floorplan/bad_inputs.py`` case ``copy_on_other_enable``
+       (fails as it must on c8's tree step); layout check, chains and scan
+       simulation pass on the rehearsal's database.
