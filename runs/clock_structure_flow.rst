@@ -430,3 +430,35 @@ The trunk is kept as a trial script, not in the flow.
 
 s1 went on to detailed routing (below, if it finished in this session).
 
+Chains out of late branches after global routing: s2u
+-----------------------------------------------------
+
+The tree step's balance works on the placement estimate, so a branch
+whose nets global routing takes round a macro row can carry a chain and
+come out late (c6's tail, s2's region (2, 1)). A step in the flow's
+post-global-route hook (``flow/cts/grt_unchain.tcl``) now reads ``clk``
+on the global-route estimate and takes a chain buffer of the tree step
+out where every sink below it stays at or after the median without it
+and the latest sink below it is after the 95th percentile, one buffer at
+a time from the top, the removed delay (0.12 ns) counted before the next
+is judged, never giving a net more than eight loads; the nets are routed
+again incrementally. On s2's placement (run s2u, global route stage run
+again with the hook):
+
+=====================  ===================  ===================
+global route           s2                   s2u
+=====================  ===================  ===================
+hook's own estimate    2.988 to 3.618 ns,   2.988 to 3.501 ns,
+(flow constraints)     99th pct. 3.555      99th pct. 3.441
+chain buffers taken    -                    36
+out
+skew check, ``clk``    0.662, 0.576, 0.493  0.539, 0.485, 0.437
+slow, typ, fast (ns)
+shift groups 0-3,      0.532, 0.522,        0.371, 0.473,
+slow (ns)              0.662, 0.584         0.539, 0.362
+=====================  ===================  ===================
+
+The median does not move (3.114 ns in the hook's estimate), since only
+late branches lose buffers. The step is in the flow from commit of this
+record on; s2u went on to detailed routing.
+

@@ -64,3 +64,4 @@ clock-c8-routed,2982301,2730x1950,"c8 through detailed route and the flow's fini
 rehearsal-c6,2982301,2730x1950,"ECO, electrical round, sign-off and project checks on c6's routed database (scripts of e360c8a): 493 ECO balance buffers; sign-off latency 3.443 ns, clock power 28.06 of 63.41 mW, setup +0.0386, hold +0.0457; size, equiv and gatesim not judged (no synthesized netlist in that folder); layout and chain checks stopped on the gate copies (corrected in 6541b52), then utilization 50.74% fails",0.0386,,0.0386,0.0386,0.0457,,0,,1732498,50.74,eco_signoff_rehearsal_c6.rst
 outline-s1,2982301,2674x1910,"outline re-sized from the rehearsal's cell area, floorplan to global route with the structure of c8 (scripts of 6541b52): no overflow, clk 3.290 to 3.781 ns at global route (0.491 slow, 0.401 typ, 0.330 fast), median 0.21 ns later than c8",0.05,,,,0.05,0,,,,,clock_structure_flow.rst
 outline-s2,2982301,2674x1910,"s1's placement with the trunk clear of the macro rows (flow/cts/trunk_path.tcl): clk 3.136 to 3.799 ns at global route (0.662 slow), median 3.269 ns; a tap's detour made a late tail; trunk kept as a trial script",0.05,,,,0.05,0,,,,,clock_structure_flow.rst
+outline-s2u,2982301,2674x1910,"s2 with the post-global-route step that takes the tree step's chain buffers out of late branches (36 taken out): clk 0.539 slow, 0.485 typ, 0.437 fast at global route (s2: 0.662, 0.576, 0.493), median unchanged",0.05,,,,0.05,0,,,,,clock_structure_flow.rst
