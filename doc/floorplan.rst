@@ -276,7 +276,11 @@ small buffers (``flow/cts/balance.tcl``), as release 1.1 did, but towards
 the arrival that 95% of the sinks reach rather than towards the latest. The
 registers behind the second-level gates arrive up to 0.6 ns after the
 median, and balancing every other register up to them would add that to
-the whole block's insertion delay. The ECO balances once more on sign-off's
+the whole block's insertion delay. After global routing, the flow takes
+chain buffers of the tree step out of branches that the global routes made
+late (``flow/cts/grt_unchain.tcl``): a buffer goes where every sink below it
+stays at or after the median without it and the latest sink below it is
+after the 95th percentile. The ECO balances once more on sign-off's
 extraction, but only branches more than 0.45 ns before the latest sink.
 
 Layers

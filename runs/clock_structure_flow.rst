@@ -459,6 +459,6 @@ slow (ns)              0.662, 0.584         0.539, 0.362
 =====================  ===================  ===================
 
 The median does not move (3.114 ns in the hook's estimate), since only
-late branches lose buffers. The step is in the flow from commit of this
-record on; s2u went on to detailed routing.
+late branches lose buffers. The step is in the flow from commit df1fdb0 on;
+s2u went on to detailed routing.
 
