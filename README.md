@@ -146,23 +146,29 @@ held no synthesized netlist. reh8 is the same ECO on c8's routed database
 What is open, in order of work:
 
 - Release 1.2's release run: `make signoff NUM_CORES=12` from a clean
-  checkout, at the start of a session. Before it, three questions from
-  the rehearsal:
-  - Utilization: the regional tree takes about 78,600 um2 (4.3%) of cells
-    out of the block, so over the outline of RTL freeze utilization is
-    50.74% against 53% within 1 point, and the layout check fails on it.
-    An outline re-sized from the new cell area (trial s1, 2,674 x 1,910
-    um) routes globally without overflow with every clock under 0.6 ns,
-    but its median clock arrival is 0.21 ns later than on the old outline
-    (trunk and root nets routed round the macro rows), which puts the
-    3.5 ns latency target at risk; s1's detailed route was started.
-  - Setup: +0.0386 ns at sign-off on the rehearsal against release 1.1's
-    +0.0855 ns. The worst path's launch clock carries three of the ECO's
-    493 balance buffers (0.375 ns), put there to meet c6's late tail; on
-    c8 the ECO's balance adds 2 buffers, so the cause should not carry
-    over, but c8's sign-off slack has not been measured.
-  - Latency on c8: its mean arrival before the ECO is 0.044 ns later than
-    c6's, so sign-off's latency is expected near 3.49 ns on the old outline.
+  checkout of the landed commit, at the start of a session. The flow now
+  holds three changes that the rehearsal and the trials of this stage
+  called for, none of them yet through an ECO and sign-off together:
+  - the outline re-sized from the cell area measured on the regional tree
+    (2,674 x 1,910 um, `doc/floorplan.rst`, Outline): over release 1.1's
+    outline utilization was 50.74% against 53% within 1 point; on the new
+    outline it is 52.22% at global route (trial s1);
+  - the trunk from the `clk` pin to the H-tree's root kept clear of the
+    macro rows, which took the root's arrival at global route from 1.107
+    to 0.939 ns on the new outline (trial s2);
+  - the tree step's chain buffers taken out of clock branches that global
+    routing made late, which brought s2's global-route spread from 0.662
+    to 0.539 ns (trial s2u).
+  Figures from s1 and s2u after detailed routing are in
+  `runs/clock_structure_flow.rst` as far as those runs had come.
+- Setup: +0.0386 ns at sign-off on the rehearsal against release 1.1's
+  +0.0855 ns. The worst path's launch clock carries three of the ECO's
+  493 balance buffers (0.375 ns), put there to meet c6's late tail; on c8
+  the ECO's balance added 2 buffers, so the cause should not carry over,
+  but no sign-off slack of the present structure has been measured.
+- Latency: 3.443 ns on the rehearsal (target 3.5 ns). On the new outline
+  the median arrival at global route is 3.27 ns with the clear trunk
+  (s2u) against 3.21 ns for c8 on the old one, so the margin is small.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
