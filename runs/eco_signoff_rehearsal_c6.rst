@@ -135,3 +135,36 @@ things stood: setup slack (+0.0386 against +0.0855 ns) and utilization
 (50.74% against 53 +/- 1%). Equivalence and gate-level simulation with
 the copied gates were not judged here; they were run afterwards with
 ``--only`` (below, when done).
+
+The same ECO on c8 (reh8)
+-------------------------
+
+c8's routed database (zones, ``runs/clock_structure_flow.rst``) went
+through the same ECO from the scripts of commit 6541b52 on four threads
+(6,157 s), with c8's own ``--only parasitics`` extraction, and then
+through sign-off's extraction of the ECO database and the electrical
+round. The run was stopped before the sign-off command, which would not
+have ended within the session.
+
+=========================================  ===================================
+step                                       result
+=========================================  ===================================
+``clk`` in the ECO's session, slow         2.942 to 3.409 ns before balancing
+clock balance (0.45 ns from the latest)    2 buffers (target at most 100)
+test-mode hold                             158 pins under 0.08 ns, 167 delay
+                                           cells
+fallback                                   65 pins, 53 nets buffered
+antenna margin                             81 nets given 98 diodes; worst gate
+                                           pin left 179.71 of 200 (89.9%);
+                                           0 antenna violations
+worst slack in the ECO's session           setup +0.10 ns, hold +0.08 ns
+electrical round's session, on sign-off's  setup +0.10 ns, hold +0.03 ns;
+extraction of the ECO database             0 pins over a slew or capacitance
+                                           limit
+=========================================  ===================================
+
+On the rehearsal the electrical round's session had read +0.04 ns and
+sign-off +0.0386 ns; on c8 it reads +0.10 ns, so without the 493 balance
+buffers the setup loss of the rehearsal does not appear. This is the
+electrical round's figure, not sign-off's.
+
