@@ -127,6 +127,7 @@ Its figures so far, slow corner unless stated:
 | largest shift group spread, same | - | 0.500 ns | c8 |
 | mean `clk` arrival on sign-off's extraction, before the ECO | - | 3.344 ns | c8 |
 | ECO balance buffers | 697 | 2 (c8), 493 (c6) | reh8, rehearsal on c6 |
+| setup slack after the ECO, electrical round's session | - | +0.10 ns (c8), +0.04 ns (c6) | reh8, rehearsal on c6 |
 | sign-off's clock latency | 5.011 ns | 3.443 ns | rehearsal on c6 |
 | clock power, unmixing workload (total) | 43.54 mW (78.95) | 28.06 mW (63.41) | rehearsal on c6 |
 | setup, hold slack, worst mode | +0.0855, +0.0280 ns | +0.0386, +0.0457 ns | rehearsal on c6 |
@@ -140,8 +141,8 @@ scripts of commits 8e80a8c and f82efac). The rehearsal is the ECO, the
 electrical round, sign-off and the project's checks on c6's routed
 database with the scripts of e360c8a (`runs/eco_signoff_rehearsal_c6.rst`);
 it judged neither equivalence nor gate-level simulation, since its folder
-held no synthesized netlist. reh8 is the same ECO on c8's routed database
-(its balance step only, as far as it got in this session).
+held no synthesized netlist. reh8 is the same ECO and the electrical
+round on c8's routed database, stopped before the sign-off command.
 
 What is open, in order of work:
 
@@ -163,9 +164,10 @@ What is open, in order of work:
   `runs/clock_structure_flow.rst` as far as those runs had come.
 - Setup: +0.0386 ns at sign-off on the rehearsal against release 1.1's
   +0.0855 ns. The worst path's launch clock carries three of the ECO's
-  493 balance buffers (0.375 ns), put there to meet c6's late tail; on c8
-  the ECO's balance added 2 buffers, so the cause should not carry over,
-  but no sign-off slack of the present structure has been measured.
+  493 balance buffers (0.375 ns), put there to meet c6's late tail. On c8
+  the ECO's balance added 2 buffers, and the electrical round's session on
+  sign-off's extraction of c8's ECO database reads +0.10 ns (on the
+  rehearsal it read +0.04 ns); sign-off itself did not run on it.
 - Latency: 3.443 ns on the rehearsal (target 3.5 ns). On the new outline
   the median arrival at global route is 3.27 ns with the clear trunk
   (s2u) against 3.21 ns for c8 on the old one, so the margin is small.
