@@ -132,9 +132,16 @@ power meet the targets of release 1.2 even with the 493 balance buffers
 of c6. It found two faults of the project's own checks on the new
 structure (corrected), and two targets that the release run would miss as
 things stood: setup slack (+0.0386 against +0.0855 ns) and utilization
-(50.74% against 53 +/- 1%). Equivalence and gate-level simulation with
-the copied gates were not judged here; they were run afterwards with
-``--only`` (below, when done).
+(50.74% against 53 +/- 1%).
+
+With release 1.1's synthesized netlist copied into the rehearsal's folder
+(the netlist from which c6's placement came), ``signoff run --only
+equiv,gatesim,size`` on the same database, with its own output folder,
+passed all three: ``size`` 2 of 2, ``equiv`` 6 of 6 (compared with
+``scan_en`` and ``test_mode`` at 0, as on release 1.1), ``gatesim`` 24 of
+24 (3,784 s). So sign-off reads the copied clock gates as equivalent to
+the RTL's single gates, and every sign-off check passed on the rehearsal;
+only its set-up kept the whole run from one result.
 
 The same ECO on c8 (reh8)
 -------------------------

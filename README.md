@@ -140,8 +140,10 @@ structure on the placement of 2982301 (c6 before the zones, c8 with them,
 scripts of commits 8e80a8c and f82efac). The rehearsal is the ECO, the
 electrical round, sign-off and the project's checks on c6's routed
 database with the scripts of e360c8a (`runs/eco_signoff_rehearsal_c6.rst`);
-it judged neither equivalence nor gate-level simulation, since its folder
-held no synthesized netlist. reh8 is the same ECO and the electrical
+its folder held no synthesized netlist at first, and a later `--only
+equiv,gatesim,size` run on the same database passed all three, so every
+sign-off check passed on it (equivalence reads the copied clock gates as
+the RTL's). reh8 is the same ECO and the electrical
 round on c8's routed database, stopped before the sign-off command.
 
 What is open, in order of work:
