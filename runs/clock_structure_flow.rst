@@ -428,7 +428,37 @@ gate copies on both sides of the bank row through a 1,915 um detour,
 made a late tail (99th percentile 3.732 ns) and a spread of 0.662 ns.
 The trunk is kept as a trial script, not in the flow.
 
-s1 went on to detailed routing (below, if it finished in this session).
+s1 went on to detailed routing and the flow's finish on six threads (route
+step 4,065 s with three router rounds for antennas; 0 violations;
+6,902,907 um of wire), then sign-off's ``--only parasitics`` (1,126 s)
+and the skew check:
+
+==========================  =====================  =====================
+routed, extracted, before   c8 (outline of         s1 (2,674 x 1,910 um)
+any ECO                     release 1.1)
+==========================  =====================  =====================
+``clk`` slow, typ, fast     0.490, 0.362, 0.259    0.575, 0.424, 0.337
+spread (ns)
+largest shift group, slow   0.500                  0.544
+``clk`` earliest, latest,   3.089, 3.579           3.459, 4.033
+slow (ns)
+mean, median, 99th          3.344, 3.332, 3.550    3.630, 3.601, 3.980
+percentile, slow (ns)
+SRAM pins over 0.2 ns from  pixel buffer 0.209,    lane 1 0.382, lane 0
+their capture registers     lane 1 0.292           0.311, endmember 0
+                                                   0.260, lane 3 0.231
+==========================  =====================  =====================
+
+Every clock stays under 0.6 ns on the new outline, but its mean arrival
+is 0.29 ns later than c8's: 0.21 ns of it was already at global route
+(the trunk's and the root's detours), and the routed wire added more
+than on c8 (median +0.18 ns from global route, against +0.12 ns). With the
+ECO adding little, sign-off's latency on s1 would be near 3.63 ns, over
+the 3.5 ns target. The clear trunk (s2) took 0.17 ns off the root at
+global route; s2u, the flow as it now stands, reached 0 violations in its
+first router pass, but its routing did not finish within the session, so
+its extraction is not known. The SRAM pin figures (review finding CS-2)
+are larger on s1.
 
 Chains out of late branches after global routing: s2u
 -----------------------------------------------------
