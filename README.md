@@ -134,6 +134,7 @@ Its figures so far, slow corner unless stated:
 | shift IR, VDD at the script's power | 1.573% at 145.0 mW | 1.562% at 139.0 mW | rehearsal on c6 |
 | utilization over the core less the keep-out | 52.27% | 50.74% | rehearsal on c6 |
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
+| routed `clk` spread and mean arrival before the ECO on the re-sized outline | - | 0.575, 0.424, 0.337 ns; 3.630 ns | s1 |
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
@@ -170,9 +171,15 @@ What is open, in order of work:
   the ECO's balance added 2 buffers, and the electrical round's session on
   sign-off's extraction of c8's ECO database reads +0.10 ns (on the
   rehearsal it read +0.04 ns); sign-off itself did not run on it.
-- Latency: 3.443 ns on the rehearsal (target 3.5 ns). On the new outline
-  the median arrival at global route is 3.27 ns with the clear trunk
-  (s2u) against 3.21 ns for c8 on the old one, so the margin is small.
+- Latency: 3.443 ns on the rehearsal (target 3.5 ns), on the old outline.
+  On the new outline without the clear trunk (s1), routed and extracted,
+  every clock spreads under 0.6 ns (0.575 ns at slow) but the mean arrival
+  is 3.630 ns, 0.29 ns later than c8's 3.344 ns, through the trunk's and
+  the root's routes round the macro rows; the clear trunk took 0.17 ns
+  off at global route (s2), and the flow as it stands (s2u) was not
+  extracted. The latency target is at risk on the new outline, and the
+  outline and the latency pull against each other: the old outline misses
+  utilization, the new one may miss latency.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
