@@ -112,8 +112,9 @@ Closed, each with its run record:
 Release 1.2, in progress: a clock structure built by script from the
 floorplan (`doc/floorplan.rst`, Clock structure; records
 `runs/clock_structure_trials.rst` and `runs/clock_structure_flow.rst`).
-`clk` runs from its pin along a trunk to the core's centre and down one
-H-tree to a tap in each of 16 regions, where copies of the group gates and
+`clk` runs from its pin along a trunk kept clear of the SRAM rows to the
+H-tree's root beside the core's centre and down one H-tree to a tap in
+each of 16 regions, where copies of the group gates and
 enable gates sit, each with a local tree of fixed depth; where a row of
 SRAMs cuts a region, gate copies, parts and local trees stay on one side
 of it (zones); the tree builder builds only the APB registers' tree, and
@@ -138,7 +139,9 @@ Its figures so far, slow corner unless stated:
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
-scripts of commits 8e80a8c and f82efac). The rehearsal is the ECO, the
+scripts of commits 8e80a8c and f82efac); s1 is the flow from the
+floorplan on, with the outline re-sized and the scripts of 6541b52 (trials
+in `runs/clock_structure_flow.rst`, The outline). The rehearsal is the ECO, the
 electrical round, sign-off and the project's checks on c6's routed
 database with the scripts of e360c8a (`runs/eco_signoff_rehearsal_c6.rst`);
 its folder held no synthesized netlist at first, and a later `--only
