@@ -204,10 +204,18 @@ four tiers.
 Trunk and H-tree
 ~~~~~~~~~~~~~~~~
 
-A trunk of ``sg13g2_buf_16`` runs from the pin along the south edge to
-x = 1,365 um and north to the centre of the core, east of the keep-out,
-with repeaters at most 1,000 um apart. From the root at the centre one
-H-tree splits the core into 4 x 4 regions of 675 x 479 um: east and west,
+A trunk of ``sg13g2_buf_16`` runs from the pin to the H-tree's root,
+with repeaters at most 1,000 um apart. Until run s1 it ran along the
+south edge to x = 1,365 um and north to the core's centre, across a lane
+bank and an endmember SRAM, and global routing took its second net round
+them (1,620 um for 803 um on c8, 2,333 um on s1). Since trial s2
+(``flow/cts/trunk_path.tcl``) the root stands at the nearest edge of the
+macro row on which the core's centre falls (the endmember row), and the
+trunk follows a grid search clear of every macro row and of the keep-out,
+with a repeater at each corner: on the re-sized outline it goes north from
+the pin west of the keep-out, west below the endmember row, north past its
+west end and east along its top to the root, about 2,000 um with four
+repeaters. From the root one H-tree splits the core into 4 x 4 regions of 675 x 479 um: east and west,
 then north and south, then again. Each branch point holds a
 ``sg13g2_buf_16``, and the last wire of each branch ends in a tap buffer at
 the centre of its region's sinks. All 16 regions hold sinks. The H-tree's
