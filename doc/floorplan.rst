@@ -15,9 +15,6 @@ beside the SRAMs and adds the supply taps.
 Outline
 -------
 
-Release 1.2 re-sizes the outline (below, Release 1.2's outline); this
-section first gives release 1.1's.
-
 Utilization here is placed standard cells (no fill or decap) plus macros,
 over the core less the keep-out, and the target is 53%. The outline comes
 from the standard-cell area of the first routed database, 1,797,428 um2 on
@@ -53,36 +50,11 @@ banks down to a width of 2,016 um. At 2,009 um, the next outline that it
 can derive, a row of four banks no longer fits east of the keep-out, and
 the script stops because bank 1 overlaps the keep-out.
 
-Release 1.2's outline
-~~~~~~~~~~~~~~~~~~~~~
-
-The regional clock tree and its smaller balance took about 78,600 um2 of
-cells out of the block: after the ECO on run c6's routed database the
-placed cells take 1,732,498 um2, and over release 1.1's outline
-utilization falls to 50.74% (``runs/eco_signoff_rehearsal_c6.rst``), outside
-the 53% target's point of tolerance. ``flow/floorplan.py`` now derives the
-outline from that measured area, which already holds the ECO, so without
-the 3% growth:
-
-* core less keep-out: (1,732,498 + 860,643) / 0.53 = 4,892,719 um2
-* core: 4,892,719 + 250 x 250 = 4,955,219 um2
-* die height from (1.4 H - 30)(H - 30) = 4,955,219: 1,907 um, rounded up
-  to 1,910 um; width 1.4 H = 2,674 um
-
-The die is 2,674 x 1,910 um (5,107,340 um2, 4.1% less than release 1.1's
-5,323,500 um2, within the locked goal ``die_area_um2`` of at most
-5,323,500), and the core (15.36, 15.12) to (2,658.72, 1,893.78). The
-macros, pins and keep-out follow from the same script. This changes the
-block's LEF for the chip's floorplan, which Integration gives for release
-1.1. The outline was trialled as runs s1 and s2
-(``runs/clock_structure_flow.rst``, The outline).
-
 Keep-out
 --------
 
 The keep-out is a 250 um square centred at 40% of the die width and 35% of
-its height, (967.0, 557.5) to (1,217.0, 807.5) on release 1.1's die and
-(944.6, 543.5) to (1,194.6, 793.5) on release 1.2's. It holds a hard
+its height, (967.0, 557.5) to (1,217.0, 807.5) on this die. It holds a hard
 placement blockage, routing obstructions on Metal1 to Metal5, and no rows,
 so no rail and no Metal5 strap crosses it. The TopMetal1 straps pass over
 it. Every obstruction covers exactly the square. On this outline with 8 um
@@ -204,18 +176,10 @@ four tiers.
 Trunk and H-tree
 ~~~~~~~~~~~~~~~~
 
-A trunk of ``sg13g2_buf_16`` runs from the pin to the H-tree's root,
-with repeaters at most 1,000 um apart. Until run s1 it ran along the
-south edge to x = 1,365 um and north to the core's centre, across a lane
-bank and an endmember SRAM, and global routing took its second net round
-them (1,620 um for 803 um on c8, 2,333 um on s1). Since trial s2
-(``flow/cts/trunk_path.tcl``) the root stands at the nearest edge of the
-macro row on which the core's centre falls (the endmember row), and the
-trunk follows a grid search clear of every macro row and of the keep-out,
-with a repeater at each corner: on the re-sized outline it goes north from
-the pin west of the keep-out, west below the endmember row, north past its
-west end and east along its top to the root, about 2,000 um with four
-repeaters. From the root one H-tree splits the core into 4 x 4 regions of 675 x 479 um: east and west,
+A trunk of ``sg13g2_buf_16`` runs from the pin along the south edge to
+x = 1,365 um and north to the centre of the core, east of the keep-out,
+with repeaters at most 1,000 um apart. From the root at the centre one
+H-tree splits the core into 4 x 4 regions of 675 x 479 um: east and west,
 then north and south, then again. Each branch point holds a
 ``sg13g2_buf_16``, and the last wire of each branch ends in a tap buffer at
 the centre of its region's sinks. All 16 regions hold sinks. The H-tree's
@@ -312,11 +276,7 @@ small buffers (``flow/cts/balance.tcl``), as release 1.1 did, but towards
 the arrival that 95% of the sinks reach rather than towards the latest. The
 registers behind the second-level gates arrive up to 0.6 ns after the
 median, and balancing every other register up to them would add that to
-the whole block's insertion delay. After global routing, the flow takes
-chain buffers of the tree step out of branches that the global routes made
-late (``flow/cts/grt_unchain.tcl``): a buffer goes where every sink below it
-stays at or after the median without it and the latest sink below it is
-after the 95th percentile. The ECO balances once more on sign-off's
+the whole block's insertion delay. The ECO balances once more on sign-off's
 extraction, but only branches more than 0.45 ns before the latest sink.
 
 Layers

@@ -11,11 +11,7 @@ of run signoff-1 (Floorplan, section Outline), and it is a locked target
 since RTL freeze. Release 1.1 (commit 2982301, run signoff-13) is signed
 off: its ``make signoff`` from a clean checkout ended ``SIGNOFF PASS``, and
 the project's own checks passed on the same database (README, section
-Status). Release 1.2, not yet signed off, re-sizes the outline to 2,674 x
-1,910 um (within the locked 5,323,500 um2), because its clock tree takes
-4% of the cells out (Floorplan, section Outline, Release 1.2's outline):
-its pins keep their edges and order but move with the smaller die, so the
-chip's floorplan needs the new LEF once release 1.2 is signed off.
+Status).
 
 Hand-off views
 --------------

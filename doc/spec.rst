@@ -476,11 +476,8 @@ Interface specification, section Test modes.
 Floorplan and power grid
 ------------------------
 
-The outline is 1.4:1, wider than tall (``python3 flow/floorplan.py --area
-die``): 2,730 x 1,950 um for release 1.1, and 2,674 x 1,910 um from
-release 1.2 on, re-sized from the cell area of the regional clock tree so
-that utilization stays at 53% (Floorplan and power grid, section Outline).
-Release 1.1's outline is derived as follows. It comes from the standard-cell
+The outline is 1.4:1, wider than tall, 2,730 x 1,950 um
+(``python3 flow/floorplan.py --area die``). It comes from the standard-cell
 area of the first routed database, 1,797,428 um2 on run signoff-1, with 3%
 more for later repair, and 860,643 um2 of macros at 53% utilization over
 the core less the keep-out, with a 15 um margin. The plan's 600,000 um2 of
@@ -568,8 +565,7 @@ are measured by the project's own scripts.
    * - 40 cycles an active-set step
      - ``bench_max_step_cycles``
      - testbench, ``signoff`` (goals)
-   * - Outline at 53% utilization of the measured cells: 2,730 x 1,950 um at
-       RTL freeze (release 1.1), 2,674 x 1,910 um from release 1.2
+   * - Outline of 2,730 x 1,950 um, fixed at RTL freeze
      - ``die_area_um2`` at most 5,323,500
      - ``signoff`` (goals)
    * - Static IR drop of 2% per rail at 1.25 times scan shift with random fill

@@ -7,14 +7,10 @@ import os
 import re
 import sys
 
-# Outline: standard cells measured after the ECO on the regional clock tree
-# of release 1.2 (the rehearsal on run c6's routed database, scripts of
-# e360c8a, runs/eco_signoff_rehearsal_c6.rst), so with no growth for the
-# ECO. Release 1.1's outline came from run signoff-1 (RTL 0c426e5),
-# 1,797,428 um2 with 3% more; the regional tree took 4.3% of the cells out,
-# and that outline would leave utilization at 50.7%.
-MEASURED_CELL_AREA = 1732498.0
-GROWTH = 1.0
+# Outline: standard cells as routed on run signoff-1 (RTL 0c426e5), with 3%
+# more for the repair on calibrated wire estimates and the ECO
+MEASURED_CELL_AREA = 1797428.0
+GROWTH = 1.03
 CELL_AREA = MEASURED_CELL_AREA * GROWTH
 MACRO_AREA = 860643.0
 UTILIZATION = 0.53

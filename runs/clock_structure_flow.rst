@@ -455,10 +455,22 @@ is 0.29 ns later than c8's: 0.21 ns of it was already at global route
 than on c8 (median +0.18 ns from global route, against +0.12 ns). With the
 ECO adding little, sign-off's latency on s1 would be near 3.63 ns, over
 the 3.5 ns target. The clear trunk (s2) took 0.17 ns off the root at
-global route; s2u, the flow as it now stands, reached 0 violations in its
-first router pass, but its routing did not finish within the session, so
-its extraction is not known. The SRAM pin figures (review finding CS-2)
-are larger on s1.
+global route. The SRAM pin figures (review finding CS-2) are larger on s1.
+
+s2u (new outline, clear trunk, chains out of late branches after global
+routing) was also routed (0 violations, 6,901,363 um) and extracted by
+sign-off before any ECO: ``clk`` from 3.302 to 4.006 ns at slow (0.704 ns
+before derate), mean 3.499 ns, median 3.471, 95th percentile 3.760, 99th
+3.930 ns. The clear trunk brought the mean down by 0.13 ns against s1, but
+the late tail came back once routed: the chain removal judged the tail on
+the global routes, and the detailed routes made it longer. So on the
+re-sized outline neither s1 (spread met, mean 3.630 ns) nor s2u (mean
+3.499 ns, spread 0.70 ns) meets both the spread and the latency targets,
+while c8 on release 1.1's outline meets both but leaves utilization at
+50.4%. The flow was therefore returned to c8's state (release 1.1's
+outline, the straight trunk, no chain removal after global routing); the
+trunk search and the chain removal stay as trial scripts
+(``flow/cts/trunk_path.tcl``, ``flow/cts/grt_unchain.tcl``).
 
 Chains out of late branches after global routing: s2u
 -----------------------------------------------------
@@ -489,6 +501,7 @@ slow (ns)              0.662, 0.584         0.539, 0.362
 =====================  ===================  ===================
 
 The median does not move (3.114 ns in the hook's estimate), since only
-late branches lose buffers. The step is in the flow from commit df1fdb0 on;
-s2u went on to detailed routing.
+late branches lose buffers. The step was in the flow from commit df1fdb0
+to the end of this stage; s2u went on to detailed routing (above, The
+outline: its routed tail came back).
 

@@ -67,3 +67,4 @@ outline-s2,2982301,2674x1910,"s1's placement with the trunk clear of the macro r
 outline-s2u,2982301,2674x1910,"s2 with the post-global-route step that takes the tree step's chain buffers out of late branches (36 taken out): clk 0.539 slow, 0.485 typ, 0.437 fast at global route (s2: 0.662, 0.576, 0.493), median unchanged",0.05,,,,0.05,0,,,,,clock_structure_flow.rst
 reh8,2982301,2730x1950,"the ECO and the electrical round on c8's routed database (scripts of 6541b52, four threads): 2 clock balance buffers, 167 test-mode delay cells, 98 antenna diodes on 81 nets (worst pin left 89.9%); setup +0.10 and hold +0.03 ns in the electrical round's session on sign-off's extraction; stopped before the sign-off command",0.10,,,,0.03,,0,,,,eco_signoff_rehearsal_c6.rst
 outline-s1-routed,2982301,2674x1910,"s1 through detailed route and the flow's finish, sign-off's parasitics and the skew check: clk 3.459 to 4.033 ns slow (0.575), 0.424 typ, 0.337 fast before any ECO, every shift group within 0.544 ns; mean clk arrival 3.630 ns slow before derate, 0.29 ns later than c8",,,,,,0,0,,,,clock_structure_flow.rst
+outline-s2u-routed,2982301,2674x1910,"s2u through detailed route (0 violations) and sign-off's parasitics: clk 3.302 to 4.006 ns slow (0.704 before derate), mean 3.499 ns; the tail came back once routed; the flow returned to c8's state",,,,,,0,0,,,,clock_structure_flow.rst

@@ -12,7 +12,10 @@
 # judged, and a buffer whose removal would give its input net more than
 # eight loads stays.
 #
-# Needs flow/cts/balance.tcl. Call inside global_route -start_incremental and
+# Trial s2u (runs/clock_structure_flow.rst): run from the post-global-route
+# hook, it took s2's global-route spread from 0.662 to 0.539 ns, but s2u's
+# routed extraction still spread 0.70 ns at slow; not in the flow. Needs
+# flow/cts/balance.tcl; call it inside global_route -start_incremental and
 # -end_incremental, on estimate_parasitics -global_routing.
 
 proc ::clock_balance::earliest {net sinks} {

@@ -27,8 +27,6 @@ namespace eval ::regional_tree {
   variable min_side 16
 }
 
-source [file join [file dirname [file normalize [info script]]] trunk_path.tcl]
-
 proc ::regional_tree::um {value} { return [ord::dbu_to_microns $value] }
 proc ::regional_tree::dbu {value} { return [ord::microns_to_dbu $value] }
 
@@ -469,13 +467,8 @@ proc ::regional_tree::build {} {
   set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
   set start [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + [dbu 10]}]]
   set entry [new_buffer clock_trunk_entry $buffer $clock_net $start]
-  # The root stands at the core's centre, or where that is on a macro row, at
-  # the row's nearest edge; the trunk reaches it clear of the macro rows
-  # (flow/cts/trunk_path.tcl). On runs c8 and s1 a straight trunk crossed a
-  # lane bank row and the endmember row, and its net routed 1,620 and
-  # 2,333 um for 803 um.
-  set middle [outside_rows [clear_point [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]]
-  set arrived [trunk $entry $start $middle]
+  set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set arrived [wire $entry $start $middle clock_trunk]
   set root [new_buffer clock_tree_root $buffer $arrived $middle]
   set taps [htree $root $middle 0 0 $columns $rows]
 

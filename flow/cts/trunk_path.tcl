@@ -1,7 +1,13 @@
-# The trunk of the regional tree (flow/cts/regional_tree.tcl, which sources
-# this file): from the clk pin to the H-tree's root, clear of the macro rows,
-# with a repeater at each corner and at most trunk_segment um apart. First
-# run as trial s2 (runs/clock_structure_flow.rst, The outline).
+# Trial s2 (runs/clock_structure_flow.rst, The outline): a trunk from the
+# clk pin to the H-tree's root that keeps clear of the macro rows, with a
+# repeater at each corner. Not sourced by the flow. To try it, source this
+# file after flow/cts/regional_tree.tcl in the pre-tree hook and, in
+# regional_tree::build, replace the trunk's wire with:
+#
+#   set middle [outside_rows [clear_point CENTRE]]
+#   set arrived [trunk $entry $start $middle]
+#
+# and add to the namespace: trunk_grid 10, trunk_bend 20, trunk_segment 1000.
 
 namespace eval ::regional_tree {
   variable trunk_grid 10

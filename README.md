@@ -112,9 +112,8 @@ Closed, each with its run record:
 Release 1.2, in progress: a clock structure built by script from the
 floorplan (`doc/floorplan.rst`, Clock structure; records
 `runs/clock_structure_trials.rst` and `runs/clock_structure_flow.rst`).
-`clk` runs from its pin along a trunk kept clear of the SRAM rows to the
-H-tree's root beside the core's centre and down one H-tree to a tap in
-each of 16 regions, where copies of the group gates and
+`clk` runs from its pin along a trunk to the core's centre and down one
+H-tree to a tap in each of 16 regions, where copies of the group gates and
 enable gates sit, each with a local tree of fixed depth; where a row of
 SRAMs cuts a region, gate copies, parts and local trees stay on one side
 of it (zones); the tree builder builds only the APB registers' tree, and
@@ -135,7 +134,7 @@ Its figures so far, slow corner unless stated:
 | shift IR, VDD at the script's power | 1.573% at 145.0 mW | 1.562% at 139.0 mW | rehearsal on c6 |
 | utilization over the core less the keep-out | 52.27% | 50.74% | rehearsal on c6 |
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
-| routed `clk` spread and mean arrival before the ECO on the re-sized outline | - | 0.575, 0.424, 0.337 ns; 3.630 ns | s1 |
+| routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u) | s1, s2u |
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
@@ -153,36 +152,31 @@ round on c8's routed database, stopped before the sign-off command.
 What is open, in order of work:
 
 - Release 1.2's release run: `make signoff NUM_CORES=12` from a clean
-  checkout of the landed commit, at the start of a session. The flow now
-  holds three changes that the rehearsal and the trials of this stage
-  called for, none of them yet through an ECO and sign-off together:
-  - the outline re-sized from the cell area measured on the regional tree
-    (2,674 x 1,910 um, `doc/floorplan.rst`, Outline): over release 1.1's
-    outline utilization was 50.74% against 53% within 1 point; on the new
-    outline it is 52.22% at global route (trial s1);
-  - the trunk from the `clk` pin to the H-tree's root kept clear of the
-    macro rows, which took the root's arrival at global route from 1.107
-    to 0.939 ns on the new outline (trial s2);
-  - the tree step's chain buffers taken out of clock branches that global
-    routing made late, which brought s2's global-route spread from 0.662
-    to 0.539 ns (trial s2u).
-  Figures from s1 and s2u after detailed routing are in
-  `runs/clock_structure_flow.rst` as far as those runs had come.
+  checkout of the landed commit, at the start of a session. The flow is
+  c8's (zones, release 1.1's outline), which routed within the spread
+  target and needed 2 ECO balance buffers. Its known miss is utilization:
+  the regional tree takes about 78,600 um2 (4.3%) of cells out of the
+  block, so over the outline of RTL freeze utilization is 50.4 to 50.7%
+  against 53% within 1 point, and the layout check fails on it. An outline
+  re-sized to the new cell area (2,674 x 1,910 um) was tried: without a
+  trunk change (s1) every clock spread under 0.6 ns but the mean arrival
+  was 3.630 ns (c8: 3.344), through the trunk's and root's routes round
+  the macro rows; with a trunk kept clear of the rows and chains taken out
+  of late branches after global routing (s2u) the mean was 3.499 ns but
+  the routed spread 0.70 ns. On the re-sized outline the latency and the
+  spread targets were not met together, so the flow keeps release 1.1's
+  outline, and utilization is open: either an H-tree top and root that
+  stay clear of the macro rows on a smaller outline, or the utilization
+  target judged against an outline fixed at RTL freeze.
 - Setup: +0.0386 ns at sign-off on the rehearsal against release 1.1's
   +0.0855 ns. The worst path's launch clock carries three of the ECO's
   493 balance buffers (0.375 ns), put there to meet c6's late tail. On c8
   the ECO's balance added 2 buffers, and the electrical round's session on
   sign-off's extraction of c8's ECO database reads +0.10 ns (on the
   rehearsal it read +0.04 ns); sign-off itself did not run on it.
-- Latency: 3.443 ns on the rehearsal (target 3.5 ns), on the old outline.
-  On the new outline without the clear trunk (s1), routed and extracted,
-  every clock spreads under 0.6 ns (0.575 ns at slow) but the mean arrival
-  is 3.630 ns, 0.29 ns later than c8's 3.344 ns, through the trunk's and
-  the root's routes round the macro rows; the clear trunk took 0.17 ns
-  off at global route (s2), and the flow as it stands (s2u) was not
-  extracted. The latency target is at risk on the new outline, and the
-  outline and the latency pull against each other: the old outline misses
-  utilization, the new one may miss latency.
+- Latency: 3.443 ns on the rehearsal (target 3.5 ns); c8's mean arrival
+  before the ECO is 0.044 ns later than c6's, so about 3.45 to 3.5 ns is
+  expected, a thin margin.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
