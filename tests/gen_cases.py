@@ -49,12 +49,13 @@ def candidate(endmembers, rng, negative=0.3, bright=False):
 
 
 class Case:
-    def __init__(self, name, p, mode, seed, train_count=0):
+    def __init__(self, name, p, mode, seed, train_count=0, lanes=8):
         self.name = name
         self.p = p
         self.mode = mode
         self.seed = seed
         self.train_count = train_count
+        self.lanes = lanes
         self.train = []
         self.scene = []
         self.banks = None
@@ -75,7 +76,8 @@ class Case:
         self.train_beats = train_beats
         self.scene_beats = scene_beats
         self.outcome = engine.run(self.p, self.mode, scene_beats, train=train_beats, seed=self.seed,
-                                  train_count=self.train_count, banks=self.banks, gram=self.gram)
+                                  train_count=self.train_count, banks=self.banks, gram=self.gram,
+                                  lanes=self.lanes)
         if self.mode == "extract":
             self.banks = self.outcome.banks
             self.gram = self.outcome.gram
@@ -83,17 +85,17 @@ class Case:
         return self.outcome
 
 
-def extracted(p, count, rng, seed, low=400.0, high=6000.0):
+def extracted(p, count, rng, seed, low=400.0, high=6000.0, lanes=8):
     """A training subset whose extraction picks its p pure pixels."""
     for _ in range(20):
         train, _ = training_set(p, count, rng, low, high)
-        result = engine.extract(train, p, seed)
+        result = engine.extract(train, p, seed, lanes)
         if result.status == "ok":
             return train, result
     raise RuntimeError("no training subset extracted cleanly")
 
 
-def select(model, banks, endmembers, rng, wanted, bright=0.0, negative=0.3):
+def select(model, banks, endmembers, rng, wanted, bright=0.0, negative=0.3, lanes=8):
     """Scene pixels chosen by their step count: wanted maps a count to how many."""
     left = dict(wanted)
     chosen = []
@@ -102,7 +104,7 @@ def select(model, banks, endmembers, rng, wanted, bright=0.0, negative=0.3):
             return chosen
         a = candidate(endmembers, rng, negative, bright=rng.random() < bright)
         pixel = mixture(endmembers, a, rng)
-        ab = unmix.project(banks, model.shifts, pixel, model.p)
+        ab = unmix.project(banks, model.shifts, pixel, model.p, lanes)
         steps = unmix.active_set(model, ab).steps
         if left.get(steps, 0) > 0:
             left[steps] -= 1
@@ -314,8 +316,178 @@ def case_stress():
     return case
 
 
+# Sum-to-one cases
+
+def sum_miss(values):
+    """How far a vector's Q1.15 entries miss 32768 beyond P/2 + 1 LSB; 0 for a lone survivor."""
+    p = len(values)
+    live = [value for value in values if value]
+    if len(live) == 1 and live[0] == unmix.OUT_MAX:
+        return 0
+    miss = sum(values) - 32768
+    return miss if 2 * abs(miss) > p + 2 else 0
+
+
+KINDS = ["negative", "flat", "endmember", "large", "ordinary"]
+
+
+def drawn_pixel(endmembers, kind, rng):
+    """One scene pixel of a kind: outside the simplex, or bright, or an ordinary mixture."""
+    p = len(endmembers)
+    if kind == "negative":
+        count = int(rng.integers(2, p // 2 + 1))
+        negative = rng.choice(p, size=count, replace=False)
+        a = np.zeros(p)
+        a[negative] = -rng.uniform(0.1, 0.6, size=count)
+        positive = [i for i in range(p) if i not in negative]
+        a[positive] = rng.dirichlet(np.ones(len(positive))) * (1.0 - a.sum())
+        return mixture(endmembers, a, rng)
+    if kind == "flat":
+        return to_pixels([np.full(BANDS, rng.uniform(25000.0, 32000.0)) + rng.normal(0.0, NOISE, size=BANDS)])[0]
+    if kind == "endmember":
+        row = endmembers[rng.integers(p)]
+        return to_pixels([row * rng.uniform(0.85, 1.0) * 32767.0 / np.abs(row).max()
+                          + rng.normal(0.0, NOISE, size=BANDS)])[0]
+    if kind == "large":
+        a = 0.3 * rng.dirichlet(np.ones(p))
+        a[rng.integers(p)] += 0.7
+        mixed = a @ endmembers
+        return to_pixels([mixed * rng.uniform(0.85, 1.0) * 32767.0 / np.abs(mixed).max()
+                          + rng.normal(0.0, NOISE, size=BANDS)])[0]
+    return mixture(endmembers, rng.dirichlet(np.ones(p)), rng)
+
+
+def draw(endmembers, model_seed, kind, index):
+    p = len(endmembers)
+    return drawn_pixel(endmembers, kind, np.random.default_rng([p, model_seed, KINDS.index(kind), index]))
+
+
+def host_endmembers(p, model_seed):
+    return np.rint(spectra(p, np.random.default_rng([p, model_seed])))
+
+
+def extracted_endmembers(p, model_seed, count):
+    """Training subset and the engine's own extraction of it at LANES = 8."""
+    train, _ = training_set(p, count, np.random.default_rng([p, model_seed]))
+    return train, engine.extract(train, p, 0x5EED0000 + p)
+
+
+# Each case: P, the model (a host image, or an extraction of count training pixels), the range of
+# the endmembers' condition number that the search takes, and per pixel kind how many pixels it keeps
+# and the fewest active-set steps that it accepts.
+SUM_SEARCH = {
+    "sum11": (11, "host", 0, (230, 300), {"negative": (3, 9), "large": (2, 0)}),
+    "sum14": (14, "host", 0, (270, 320), {"negative": (3, 12), "endmember": (1, 0)}),
+    "sum12": (12, "host", 0, (200, 240), {"flat": (2, 0), "endmember": (2, 0), "large": (2, 0)}),
+    "sum10": (10, "extract", 20, (230, 300), {"negative": (3, 8)}),
+}
+
+# What search_sum_cases() found: the model seed and the drawn pixels, (kind, index). The cases are
+# written from this table, so a change of the arithmetic changes only their expected vectors.
+SUM_DRAWS = {
+    "sum11": (0, [("negative", 127), ("negative", 133), ("negative", 194), ("large", 0), ("large", 1)]),
+    "sum14": (27, [("negative", 27), ("negative", 39), ("negative", 71), ("endmember", 9)]),
+    "sum12": (7, [("flat", 8), ("flat", 9), ("endmember", 2), ("endmember", 14), ("large", 1), ("large", 3)]),
+    "sum10": (9, [("negative", 179), ("negative", 285), ("negative", 356)]),
+}
+
+ORDINARY = 4
+
+
+def sum_model(name, model_seed):
+    p, source, count, _, _ = SUM_SEARCH[name]
+    if source == "host":
+        endmembers = host_endmembers(p, model_seed)
+        banks, gram = host_image(endmembers)
+        return None, endmembers, banks, gram
+    train, result = extracted_endmembers(p, model_seed, count)
+    if result.status != "ok":
+        return train, None, None, None
+    return train, np.array(result.endm, dtype=float), result.banks, result.gram
+
+
+def search_sum_cases(names=None, seeds=200, draws=400):
+    """Models and pixels on which the model's vectors miss sum-to-one, as SUM_DRAWS lists them."""
+    found = {}
+    for name in names or SUM_SEARCH:
+        p, _, _, (low, high), wanted = SUM_SEARCH[name]
+        for model_seed in range(seeds):
+            _, endmembers, banks, gram = sum_model(name, model_seed)
+            if endmembers is None or not low <= np.linalg.cond(endmembers) <= high:
+                continue
+            model = unmix.load_model(gram, p)
+            picked = []
+            for kind, (count, fewest) in wanted.items():
+                for index in range(draws):
+                    if sum(1 for picked_kind, _ in picked if picked_kind == kind) == count:
+                        break
+                    pixel = draw(endmembers, model_seed, kind, index)
+                    result = unmix.active_set(model, unmix.project(banks, model.shifts, pixel, p))
+                    if result.steps >= fewest and sum_miss(result.values):
+                        picked.append((kind, index))
+            if len(picked) == sum(count for count, _ in wanted.values()):
+                found[name] = (model_seed, picked)
+                break
+        else:
+            raise RuntimeError("no model for %s in %d seeds" % (name, seeds))
+    return found
+
+
+def sum_case(name):
+    p, source, count, _, _ = SUM_SEARCH[name]
+    model_seed, picked = SUM_DRAWS[name]
+    train, endmembers, banks, gram = sum_model(name, model_seed)
+    if source == "host":
+        case = Case(name, p, "unmix", 0)
+        case.endm = [list(map(int, row)) for row in endmembers]
+        case.banks, case.gram = banks, gram
+    else:
+        case = Case(name, p, "extract", 0x5EED0000 + p, count)
+        case.train = train
+    case.scene = [draw(endmembers, model_seed, kind, index) for kind, index in picked]
+    case.scene += [draw(endmembers, model_seed, "ordinary", index) for index in range(ORDINARY)]
+    return case
+
+
+def case_sum11():
+    return sum_case("sum11")
+
+
+def case_sum14():
+    return sum_case("sum14")
+
+
+def case_sum12():
+    return sum_case("sum12")
+
+
+def case_sum10():
+    return sum_case("sum10")
+
+
+# Engine built with more lanes
+
+def lanes_case(lanes, p):
+    rng = np.random.default_rng(1200 + lanes)
+    case = Case("lanes%d" % lanes, p, "extract", 0x5EED0000 + 0x100 * lanes + p, 24, lanes)
+    case.train, result = extracted(p, 24, rng, case.seed, lanes=lanes)
+    endmembers = np.array(result.endm, dtype=float)
+    model = unmix.load_model(result.gram, p)
+    picked = select(model, result.banks, endmembers, rng, {0: 5, 1: 2, 2: 1}, lanes=lanes)
+    case.scene = [pixel for _, pixel, _ in picked]
+    return case
+
+
+def case_lanes10():
+    return lanes_case(10, 16)
+
+
+def case_lanes9():
+    return lanes_case(9, 13)
+
+
 CASES = [case_workload, case_p16, case_p1, case_p11, case_loaded, case_rank, case_large, case_singular,
-         case_stress, case_residual]
+         case_stress, case_residual, case_sum11, case_sum14, case_sum12, case_sum10, case_lanes10, case_lanes9]
 
 
 def write_words(path, words, digits):
@@ -358,9 +530,11 @@ def write_case(case, root):
     return config
 
 
-def build():
+def build(names=None):
     cases = []
     for make in CASES:
+        if names and make.__name__[5:] not in names:
+            continue
         case = make()
         case.run()
         cases.append(case)
@@ -370,12 +544,21 @@ def build():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("--search", action="store_true",
+                        help="search the sum-to-one cases again and print their SUM_DRAWS, writing nothing")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args()
-    for case in build():
+    if args.search:
+        for name, (model_seed, picked) in search_sum_cases(args.names or None).items():
+            print("    %r: (%d, %r)," % (name, model_seed, picked))
+        return
+    for case in build(args.names):
         config = write_case(case, args.out)
         steps = np.bincount(case.outcome.steps).tolist() if case.outcome.steps else []
-        print("%-9s P=%-2d status=%-10s train beats=%-6d scene=%-4d expect=%-4d steps=%s" % (
-            case.name, case.p, case.outcome.status, config[4], config[5], config[6], list(steps)))
+        missed = sum(1 for result in case.outcome.results if sum_miss(result.values))
+        print("%-9s P=%-2d lanes=%-2d status=%-10s train beats=%-6d scene=%-4d expect=%-4d steps=%s off sum-to-one=%d" % (
+            case.name, case.p, case.lanes, case.outcome.status, config[4], config[5], config[6], list(steps),
+            missed))
 
 
 if __name__ == "__main__":

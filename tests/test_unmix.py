@@ -234,8 +234,7 @@ def read_words(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
-@pytest.mark.parametrize("name", ["workload", "p16", "p1", "p11", "loaded", "rank", "large", "singular", "stress",
-                                  "residual"])
+@pytest.mark.parametrize("name", [make.__name__[len("case_"):] for make in gen_cases.CASES])
 def test_committed_case_matches_generator(built, name, tmp_path):
     case = built[name]
     gen_cases.write_case(case, str(tmp_path))
