@@ -20,19 +20,23 @@ the supply taps.
 
 ## Status
 
-The design is **signed off** at commit 2982301: its `make signoff
+Release 1.1 is commit 2982301, and it is signed off: its `make signoff
 NUM_CORES=12` from a clean checkout (run `signoff-13`, record
 `runs/signoff_2982301.rst`) ended `SIGNOFF PASS`, with 29 checks passed and
 none failed or pending, and every project check passed on the same
 database: layout, hold buffers, scan simulation and wells beside sign-off,
 skew and shift IR after it on its parasitics, and make exited without
-error. Release 1.1 is that commit, tagged `v1.1`. The checkout was not
-moved during the run. The commits after 2982301 change records, documents,
-the CI script and the Makefile's CI targets, and the testbench (a check of
-the output gap in `p16`, which catches mutant 103). The RTL, constraints
-and flow scripts are those of 2982301, and sign-off's function checks
-(lock, design, bench, coverage, mutants) with the new testbench passed at
-b08e678.
+error. The checkout was not moved during the run. The table below gives
+that run's figures.
+
+The head is not signed off. Since 8e80a8c the flow differs from 2982301 in
+27 files (the regional clock tree, the test-mode clock constraints, the
+pre- and post-CTS hooks and the ECO among them), and that flow has not been
+through `make signoff`. Its known miss, utilization of 50.4 to 50.7%
+against 53% within 1 point, stands in `signoff/pending` (release 1.2
+below). The testbench also differs from 2982301 (a check of the output gap
+in `p16`, which catches mutant 103), and sign-off's function checks (lock,
+design, bench, coverage, mutants) with it passed at b08e678.
 
 The one miss of release 1.0 (run `signoff-12`, 9dfb832: capacitance 303.4
 fF against 300 fF at `u_aset/_19750_/X`) is closed by the electrical round
@@ -80,8 +84,10 @@ IR, layout, chains, scan simulation, wells) are described in
 `flow/checks/README.rst`. `make signoff` runs them beside the sign-off
 command, and skew and shift IR after it, on sign-off's extracted parasitics.
 The hand-off views of the release database are built by `make views`
-(`doc/integration.rst`); on signoff-13's database every view passed its
-check.
+(`doc/integration.rst`); on signoff-13's database every view that it
+builds passed its check. Three views are not built yet (Integration notes,
+Not yet available): timing models of the `shift` and `capture` modes, an
+SDC that stands alone, and an abstract that leaves the keep-out open.
 
 Closed, each with its run record:
 
