@@ -72,7 +72,7 @@ module emu_ortho #(
   logic        wr_gram;
   logic        wr_basis;
   logic        wr_bank;
-  logic [2:0]  wr_unit;
+  logic [3:0]  wr_unit;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
 
@@ -103,7 +103,9 @@ module emu_ortho #(
   logic        dp_clk;
   logic        dp_clk_en;
 
-  emu_ortho_seq u_seq (
+  emu_ortho_seq #(
+    .LANES(LANES)
+  ) u_seq (
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_p          (cfg_p),
@@ -178,7 +180,7 @@ module emu_ortho #(
 
   // bank writes go through the projection array
   assign bank_en = wr_bank;
-  assign bank_sel = {1'b0, wr_unit};
+  assign bank_sel = wr_unit;
   assign bank_addr = wr_addr[7:0];
   assign bank_wdata = wr_data[15:0];
 

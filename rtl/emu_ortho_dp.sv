@@ -33,7 +33,7 @@ module emu_ortho_dp (
   output logic                      wr_gram,
   output logic                      wr_basis,
   output logic                      wr_bank,
-  output logic [2:0]                wr_unit,
+  output logic [3:0]                wr_unit,
   output logic [8:0]                wr_addr,
   output logic [31:0]               wr_data
 );

@@ -85,7 +85,7 @@ package emu_ortho_pkg;
     logic       track;
     logic [2:0] dest_reg;
     logic [1:0] dest_mem;
-    logic [2:0] unit;
+    logic [3:0] unit;
     logic [8:0] addr;
   } op_t;
 
@@ -101,7 +101,7 @@ package emu_ortho_pkg;
     logic       track;
     logic [2:0] dest_reg;
     logic [1:0] dest_mem;
-    logic [2:0] unit;
+    logic [3:0] unit;
     logic [8:0] addr;
   } tag_t;
 
@@ -111,7 +111,7 @@ package emu_ortho_pkg;
     logic       track;
     logic [2:0] dest_reg;
     logic [1:0] dest_mem;
-    logic [2:0] unit;
+    logic [3:0] unit;
     logic [8:0] addr;
   } post_t;
 

@@ -5,7 +5,9 @@
 // pipeline is empty, and the shifts of the next pass are worked out from the
 // tracked magnitudes at that point. The Gram memory has one port, so an
 // operation that reads it is held back in any cycle where a result is written.
-module emu_ortho_seq (
+module emu_ortho_seq #(
+  parameter int LANES = 8
+) (
   input  logic                      clk,
   input  logic                      rst_n,
 
@@ -111,6 +113,8 @@ module emu_ortho_seq (
   logic [7:0]  tri_kk;
   logic [7:0]  tri_col;
   logic [7:0]  tri_jj;
+  logic [3:0]  row_bank;
+  logic        row_upper;
 
   // next operation
   op_t         op;
@@ -133,6 +137,13 @@ module emu_ortho_seq (
   assign tri_kk = tri_base(kk);
   assign tri_col = tri_base(col);
   assign tri_jj = tri_base(jj);
+
+  // Pseudo-inverse row r goes to bank r mod LANES at word 128 * (r / LANES).
+  // With 8 to 10 lanes and r below 16 the quotient is 0 or 1, so one compare
+  // and one subtraction of a constant give both.
+  assign row_upper = (rr >= 4'(LANES));
+  assign row_bank = row_upper ? rr - 4'(LANES) : rr;
+
   assign r_kk_addr = R_BASE + 9'(tri_kk) + 9'(kk);
   assign drained = !dp_busy && !issue_valid;
   assign active = (state != S_IDLE);
@@ -249,7 +260,7 @@ module emu_ortho_seq (
         op.shift = out_shift;
         op.sat = SAT_16;
         op.dest_mem = MEM_BANK;
-        op.unit = {2'd0, idx[0]};
+        op.unit = {3'd0, idx[0]};
         op.addr = {3'd0, idx[6:1]};
         pass_end = (idx == 7'd127);
       end
@@ -334,7 +345,7 @@ module emu_ortho_seq (
         op.src_b = B_Y;
         op.shift = 6'(half_exp);
         op.dest_mem = MEM_BASIS;
-        op.unit = {1'b0, k[3], idx[0]};
+        op.unit = {2'd0, k[3], idx[0]};
         op.addr = {k[2:0], idx[6:1]};
         pass_end = (idx == 7'd127);
       end
@@ -448,8 +459,8 @@ module emu_ortho_seq (
         op.shift = out_shift;
         op.sat = SAT_16;
         op.dest_mem = (state == S_ROW2) ? MEM_BANK : MEM_NONE;
-        op.unit = rr[2:0];
-        op.addr = {1'b0, rr[3], idx};
+        op.unit = row_bank;
+        op.addr = {1'b0, row_upper, idx};
         pass_end = (kk == p_last) && (idx == 7'd127);
       end
 

@@ -44,13 +44,13 @@ def pixel_words(pixel):
     return [((pixel[2 * m + 1] & 0xFFFF) << 16) | (pixel[2 * m] & 0xFFFF) for m in range(64)]
 
 
-def run_case(pixels, p, seed, order=None):
+def run_case(pixels, p, seed, order=None, lanes=8):
     """Extraction as control sequences it; one record per command.
 
     With an order, QR takes those pixels as the candidates instead of the
     tracker's picks.
     """
-    unit = Ortho()
+    unit = Ortho(lanes)
     records = []
     entry = 0
     for k in range(p):
@@ -69,10 +69,10 @@ def run_case(pixels, p, seed, order=None):
     return records
 
 
-def write_case(folder, p, seed, records):
+def write_case(folder, p, seed, records, lanes=8):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "meta.hex"), "w") as meta:
-        meta.write(f"{p:08x}\n{seed:08x}\n{len(records):08x}\n")
+        meta.write(f"{p:08x}\n{seed:08x}\n{len(records):08x}\n{lanes:08x}\n")
     with open(os.path.join(folder, "cmds.hex"), "w") as cmds:
         for cmd, k, slot, failed, _, _ in records:
             cmds.write(f"{(failed << 12) | (slot << 8) | (k << 4) | cmd:08x}\n")
@@ -85,7 +85,21 @@ def write_case(folder, p, seed, records):
             images.write("".join(f"{word:08x}\n" for word in record[4]))
 
 
+def lane_cases():
+    """Builds with 9 and 10 lanes, where rows from LANES on go to word 128."""
+    yield "l10_p12", 10, 12, 0x0123459B, scene(12, 400, 112)[0], None
+    yield "l10_p16", 10, 16, 0x012345DB, scene(16, 400, 116)[0], None
+    yield "l9_p12", 9, 12, 0x0123459B, scene(12, 400, 112)[0], None
+    yield "l9_p16", 9, 16, 0x012345DB, scene(16, 400, 116)[0], None
+
+
 def cases():
+    for name, p, seed, pixels, order in lane8_cases():
+        yield name, 8, p, seed, pixels, order
+    yield from lane_cases()
+
+
+def lane8_cases():
     yield "p1", 1, 0x1D872B41, scene(1, 400, 1)[0], None
     yield "p8", 8, 0x0123456F, scene(8, 400, 108)[0], None
     yield "p16", 16, 0x012345DB, scene(16, 400, 116)[0], None
@@ -171,11 +185,11 @@ def spike_pixels(indices):
 
 def main():
     out = sys.argv[1]
-    for name, p, seed, pixels, order in cases():
-        records = run_case(pixels, p, seed, order)
-        write_case(os.path.join(out, name), p, seed, records)
+    for name, lanes, p, seed, pixels, order in cases():
+        records = run_case(pixels, p, seed, order, lanes)
+        write_case(os.path.join(out, name), p, seed, records, lanes)
         last = records[-1]
-        print(f"{name}: P={p}, {len(records)} commands, last command {last[0]} rank_err {last[3]}")
+        print(f"{name}: LANES={lanes}, P={p}, {len(records)} commands, last command {last[0]} rank_err {last[3]}")
 
 
 if __name__ == "__main__":

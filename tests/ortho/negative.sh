@@ -10,11 +10,13 @@ faults=(
   "emu_ortho_post.sv|round_bit = round_d \&\& shifted\[0\];|round_bit = 1'b0;|rounding lost"
   "emu_ortho_seq.sv|7'd34 +|7'd33 +|rank limit one bit low"
   "emu_ortho_dp.sv|tracked <= (track_mode == TRACK_OUT_MIN) ? 6'd63 : 6'd0;|tracked <= 6'd0;|minimum tracker starts at zero"
+  "emu_ortho_seq.sv|assign row_bank = row_upper ? rr - 4'(LANES) : rr;|assign row_bank = {1'b0, rr[2:0]};|pseudo-inverse rows in the banks of 8 lanes|l10_p12 l9_p16"
 )
 
 status=0
 for fault in "${faults[@]}"; do
-  IFS='|' read -r file from to what <<< "$fault"
+  IFS='|' read -r file from to what cases <<< "$fault"
+  cases="${cases:-p8 rank_qr rank_final rank_edge seeds_a seeds_b}"
   rm -rf "$out/rtl"
   mkdir -p "$out/rtl"
   cp rtl/*.sv "$out/rtl/"
@@ -24,11 +26,11 @@ for fault in "${faults[@]}"; do
     status=1
     continue
   fi
-  if RTL_DIR="$out/rtl" OUT_DIR="$out/bench" tests/ortho/run.sh p8 rank_qr rank_final rank_edge seeds_a seeds_b > "$out/run.log" 2>&1; then
+  if RTL_DIR="$out/rtl" OUT_DIR="$out/bench" tests/ortho/run.sh $cases > "$out/run.log" 2>&1; then
     echo "not caught: $what"
     status=1
   else
-    echo "caught: $what ($(grep -c FAIL "$out/run.log") of 6 cases fail)"
+    echo "caught: $what ($(grep -c FAIL "$out/run.log") of $(wc -w <<< "$cases") cases fail)"
   fi
 done
 # a window access while a command runs must trip the unit's assertion

@@ -1,11 +1,13 @@
 // Unit bench for emu_ortho: every command of an extraction against the
 // model's memory images (tests/ortho/gen.py), word by word
 `timescale 1ns/1ps
-module ortho_tb;
+module ortho_tb #(
+  parameter int LANES = 8
+);
 
   import emu_ortho_pkg::*;
 
-  localparam int IMAGE_WORDS = 512 + 1024 + 2048 + 2048;
+  localparam int IMAGE_WORDS = 512 + 1024 + 2048 + 256 * LANES;
   localparam int MAX_COMMANDS = 33;
   localparam int ENDM_BASE = 512;
   localparam int BASIS_BASE = 1536;
@@ -41,12 +43,12 @@ module ortho_tb;
   logic [31:0] win_wdata = '0;
   logic [31:0] win_rdata;
 
-  emu_ortho #(.LANES(8)) dut (.*);
+  emu_ortho #(.LANES(LANES)) dut (.*);
 
   always #4.235 clk = ~clk;
 
   // vectors
-  logic [31:0] meta [3];
+  logic [31:0] meta [4];
   logic [31:0] commands [MAX_COMMANDS];
   logic [31:0] pixels [MAX_COMMANDS * 64];
   logic [31:0] images [MAX_COMMANDS * IMAGE_WORDS];
@@ -99,14 +101,14 @@ module ortho_tb;
   end
 
   // banks behind the projection array
-  logic [15:0] banks [8][256];
+  logic [15:0] banks [LANES][256];
 
   always @(posedge clk) begin
     if (bank_en) begin
-      if (bank_sel > 4'd7) begin
+      if (bank_sel >= 4'(LANES)) begin
         fail($sformatf("bank select %0d", bank_sel));
       end else begin
-        banks[bank_sel[2:0]][bank_addr] <= bank_wdata;
+        banks[bank_sel][bank_addr] <= bank_wdata;
       end
     end
   end
@@ -144,7 +146,7 @@ module ortho_tb;
       window_write(WIN_BASIS1, 1'b0, address, 32'd0);
       window_write(WIN_BASIS1, 1'b1, address, 32'd0);
     end
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < LANES; bank++) begin
       for (int address = 0; address < 256; address++) begin
         banks[bank][address] = '0;
       end
@@ -184,7 +186,7 @@ module ortho_tb;
     window_compare(WIN_BASIS0, 1'b1, BASIS_BASE + 1, 2, command, "basis0 high");
     window_compare(WIN_BASIS1, 1'b0, BASIS_BASE + 1024, 2, command, "basis1 low");
     window_compare(WIN_BASIS1, 1'b1, BASIS_BASE + 1025, 2, command, "basis1 high");
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < LANES; bank++) begin
       for (int address = 0; address < 256; address++) begin
         if (32'(banks[bank][address]) !== images[command * IMAGE_WORDS + BANK_BASE + 256 * bank + address]) begin
           fail($sformatf("command %0d bank %0d word %0d: %04x, model %04x", command, bank, address,
@@ -277,6 +279,9 @@ module ortho_tb;
     end
     $readmemh({case_dir, "/meta.hex"}, meta);
     count = int'(meta[2]);
+    if (meta[3] != 32'(LANES)) begin
+      $fatal(1, "case %s is for LANES = %0d, the bench has %0d", case_dir, meta[3], LANES);
+    end
     $readmemh({case_dir, "/cmds.hex"}, commands, 0, count - 1);
     $readmemh({case_dir, "/pixels.hex"}, pixels, 0, 64 * count - 1);
     $readmemh({case_dir, "/images.hex"}, images, 0, IMAGE_WORDS * count - 1);
@@ -301,7 +306,7 @@ module ortho_tb;
     end
     gram_port_compare(count - 1);
 
-    $display("case %s P=%0d: %0d commands", case_dir, cfg_p, count);
+    $display("case %s LANES=%0d P=%0d: %0d commands", case_dir, LANES, cfg_p, count);
     $display("cycles DIR %0d (longest %0d), QR %0d (longest %0d), FINAL %0d", command_cycles[0], longest[0],
              command_cycles[1], longest[1], command_cycles[2]);
     if (errors == 0) begin

@@ -30,22 +30,49 @@ rtl=(
   "$src/emu_ortho.sv"
 )
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module ortho_tb -Mdir "$out/obj" \
-  "${models[@]}" "${rtl[@]}" tests/ortho/ortho_tb.sv > "$out/build.log" 2>&1 || {
-  echo "ortho_tb: build failed, see $out/build.log"
-  exit 1
+# one bench for each LANES that the cases need; LANES = 8 builds in obj
+lanes_of() {
+  case "$1" in
+    l9_*) echo 9 ;;
+    l10_*) echo 10 ;;
+    *) echo 8 ;;
+  esac
+}
+
+objdir() {
+  if [ "$1" -eq 8 ]; then echo "$out/obj"; else echo "$out/obj_l$1"; fi
+}
+
+build() {
+  verilator --binary --timing --assert -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module ortho_tb -GLANES="$1" -Mdir "$(objdir "$1")" \
+    "${models[@]}" "${rtl[@]}" tests/ortho/ortho_tb.sv > "$out/build_l$1.log" 2>&1 || {
+    echo "ortho_tb: build with LANES = $1 failed, see $out/build_l$1.log"
+    exit 1
+  }
 }
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(p1 p8 p16 full16 rank_qr rank_final rank_growth rank_edge edge_ok seeds_a seeds_b)
+  cases=(p1 p8 p16 full16 rank_qr rank_final rank_growth rank_edge edge_ok seeds_a seeds_b
+         l10_p12 l10_p16 l9_p12 l9_p16)
 fi
+
+build 8
+for lanes in 9 10; do
+  for name in "${cases[@]}"; do
+    if [ "$(lanes_of "$name")" -eq "$lanes" ]; then
+      build "$lanes"
+      break
+    fi
+  done
+done
 
 status=0
 for name in "${cases[@]}"; do
   log="$out/$name.log"
-  if timeout 900 "$out/obj/Vortho_tb" "+case=$out/vectors/$name" > "$log" 2>&1 && grep -qx "PASS" "$log"; then
+  bench="$(objdir "$(lanes_of "$name")")/Vortho_tb"
+  if timeout 900 "$bench" "+case=$out/vectors/$name" > "$log" 2>&1 && grep -qx "PASS" "$log"; then
     echo "ortho_tb $name: PASS, $(grep '^cycles' "$log")"
   else
     echo "ortho_tb $name: FAIL, see $log"
