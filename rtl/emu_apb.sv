@@ -100,8 +100,15 @@ module emu_apb
   logic [3:0]  err_code;
 
   logic        busy_prev;
+  logic        run_end;
+  logic [1:0]  end_wait;
+  logic        end_event;
   logic        rank_prev;
   logic        train_prev;
+  logic        rank_edge;
+  logic        train_edge;
+  logic        rank_seen;
+  logic        train_seen;
   logic        ready_prev;
   logic [7:0]  frame_prev;
   logic        frame_changed;
@@ -187,7 +194,16 @@ module emu_apb
   assign start_pending = wait_core && ((reg_cmd == REQ_EXTRACT) || (reg_cmd == REQ_UNMIX));
   assign window_pending = (reg_cmd == REQ_READ) || (reg_cmd == REQ_WRITE);
   assign busy_core = running_sync || start_pending;
-  assign busy = busy_core || !settle[1];
+
+  // The end of a run is one event. The core changes its error levels and
+  // the frame count no later than it drops running, but each level has its
+  // own synchronizer and can cross one edge after running. BUSY therefore
+  // stays 1 for two more cycles after running has crossed, and falls at the
+  // edge that sets DONE, the run's error flag and ERR_CODE; by then any
+  // frame count change of the run has set FRAME_ERR too.
+  assign run_end = settled && busy_prev && !busy_core;
+  assign end_event = end_wait[1];
+  assign busy = busy_core || run_end || (end_wait != 2'd0) || !settle[1];
 
   // transfer phases
   assign setup = apb_psel && !apb_penable;
@@ -412,28 +428,40 @@ module emu_apb
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_prev <= 1'b0;
+      end_wait <= 2'd0;
       rank_prev <= 1'b0;
       train_prev <= 1'b0;
+      rank_seen <= 1'b0;
+      train_seen <= 1'b0;
       ready_prev <= 1'b0;
       frame_prev <= '0;
       frame_changed <= 1'b0;
     end else begin
       busy_prev <= busy_core;
+      end_wait <= {end_wait[0], run_end};
       rank_prev <= rank_sync;
       train_prev <= train_sync;
+      rank_seen <= !end_event && (rank_seen || rank_edge);
+      train_seen <= !end_event && (train_seen || train_edge);
       ready_prev <= core_ready;
       frame_prev <= frame_sync;
       frame_changed <= settled && (frame_sync != frame_prev);
     end
   end
 
+  // An error level that was already high when the synchronizers filled after
+  // an APB reset shows no edge, so a run that met it before the reset ends
+  // with DONE alone.
+  assign rank_edge = settled && rank_sync && !rank_prev;
+  assign train_edge = settled && train_sync && !train_prev;
+
   // A core reset puts the Gray count back to zero in one step. The change is
   // judged one cycle late, by when READY has dropped for that reset.
   always_comb begin
     flag_set = '0;
-    flag_set[FLAG_DONE] = settled && busy_prev && !busy_core;
+    flag_set[FLAG_DONE] = end_event;
     flag_set[FLAG_REFUSED] = take && decide_refuse;
-    flag_set[FLAG_RANK] = settled && rank_sync && !rank_prev;
+    flag_set[FLAG_RANK] = end_event && (rank_seen || rank_edge);
     flag_set[FLAG_FRAME] = frame_changed && core_ready;
     flag_set[FLAG_CORE_RESET] = settled && ready_prev && !core_ready;
 
@@ -458,9 +486,9 @@ module emu_apb
         err_code <= decide_code;
       end else if (take && decide_launch && ((decide_cmd == REQ_EXTRACT) || (decide_cmd == REQ_UNMIX))) begin
         err_code <= 4'd0;
-      end else if (settled && train_sync && !train_prev) begin
+      end else if (end_event && (train_seen || train_edge)) begin
         err_code <= ERR_FRAME;
-      end else if (settled && rank_sync && !rank_prev) begin
+      end else if (end_event && (rank_seen || rank_edge)) begin
         err_code <= ERR_RANK;
       end
 

@@ -632,6 +632,94 @@ module ctrl_tb;
     clear_flags();
   endtask
 
+  // STATUS read back to back until BUSY falls; that first read must already
+  // show DONE, the error flag and ERR_CODE of the run
+  task automatic poll_end(input string what, input logic [31:0] mask, input logic [31:0] wanted);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    forever begin
+      status(value);
+      if (!value[0]) begin
+        break;
+      end
+      tries++;
+      if (tries > 4000) begin
+        fail($sformatf("%s: BUSY never fell", what));
+        return;
+      end
+    end
+    expect_equal($sformatf("%s: first STATUS with BUSY 0", what), value & mask, wanted);
+    status(value);
+    expect_equal($sformatf("%s: next STATUS", what), value & mask, wanted);
+    clear_flags();
+  endtask
+
+  // Ends runs in every way at many phases of the APB clock: STOP in unmixing
+  // and in training, a rank error from an empty pass and from QR, a framing
+  // error in training, and a core reset.
+  task automatic test_run_end(input int rounds);
+    logic [31:0] value;
+    int round;
+    int hold;
+    for (round = 0; round < rounds; round++) begin
+      // STOP while unmixing
+      write_ok(A_CTRL, 32'd4);
+      start(3'd2, 5'd3, 16'd0, 32'd0);
+      repeat ($urandom_range(40, 5)) align();
+      write_ok(A_CTRL, 32'd3);
+      repeat ($urandom_range(1)) align();
+      poll_end("STOP in unmixing", 32'hFFFF_FFFF, 32'h0000_0106);
+
+      // STOP in a training pass
+      u_model.feed = 1'b0;
+      start(3'd1, 5'd3, 16'd2, 32'h5);
+      repeat ($urandom_range(20, 2)) align();
+      write_ok(A_CTRL, 32'd3);
+      repeat ($urandom_range(1)) align();
+      poll_end("STOP in training", 32'hFFFF_FFFF, 32'h0000_0104);
+      u_model.feed = 1'b1;
+
+      // rank error from an empty pass
+      u_model.no_candidate_pass = u_model.passes + $urandom_range(2);
+      start(3'd1, 5'd3, 16'd2, 32'h5);
+      repeat ($urandom_range(1)) align();
+      poll_end("rank error from an empty pass", 32'hFFFF_FFFF, 32'h0000_0564);
+      u_model.no_candidate_pass = -1;
+
+      // rank error from QR
+      u_model.rank_error_k = $urandom_range(2);
+      start(3'd1, 5'd3, 16'd2, 32'h5);
+      repeat ($urandom_range(1)) align();
+      poll_end("rank error from QR", 32'hFFFF_FFFF, 32'h0000_0564);
+      u_model.rank_error_k = -1;
+
+      // framing error in a training pass
+      u_model.bad_pixel_at = u_model.pixel_index + $urandom_range(5);
+      start(3'd1, 5'd3, 16'd2, 32'h5);
+      repeat ($urandom_range(1)) align();
+      poll_end("framing error in training", 32'hFFFF_FFFF, 32'h0000_0974);
+      u_model.bad_pixel_at = -1;
+
+      // core reset while unmixing; READY may be back by the time BUSY falls
+      write_ok(A_CTRL, 32'd4);
+      start(3'd2, 5'd3, 16'd0, 32'd0);
+      repeat ($urandom_range(20, 5)) align();
+      hold = $urandom_range(2499);
+      fork
+        begin
+          #(hold * 10ps);
+          rst_n = 1'b0;
+          #(CORE_RESET_NS * 1ns);
+          rst_n = 1'b1;
+        end
+        poll_end("core reset", 32'hFFFF_FFFB, 32'h0000_1100);
+      join
+      wait_status(2, 1'b1, 20);
+      clear_flags();
+    end
+  endtask
+
   // window round trip through every memory
   logic [4:0] selects[16] = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7,
                               5'd16, 5'd17, 5'd18, 5'd19, 5'd20, 5'd21, 5'd22, 5'd23};
@@ -1065,6 +1153,8 @@ module ctrl_tb;
       test_extract(16, 2);
     end else if (test_name == "errors") begin
       test_errors();
+    end else if (test_name == "run_end") begin
+      test_run_end(16);
     end else if (test_name == "window") begin
       test_window();
     end else if (test_name == "core_reset") begin

@@ -67,6 +67,12 @@ for seed in 4 5 6; do
   run apb_reset_meta_$seed pass +test=apb_reset +seed=$seed
   run both_resets_meta_$seed pass +test=both_resets +seed=$seed
 done
+for seed in 9 10; do
+  run run_end_$seed pass +test=run_end +seed=$seed
+done
+for seed in 11 12; do
+  run run_end_meta_$seed pass +test=run_end +seed=$seed
+done
 run window_meta pass +test=window +seed=7
 run extract_meta pass +test=extract +seed=8
 run scan pass +test=scan
