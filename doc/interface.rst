@@ -318,10 +318,11 @@ STATUS fields:
    * - BUSY
      - A START is in flight or the core is running. After an APB reset it
        is also 1 until the core's running state has crossed (see
-       `Resets`_). At the end of a run it stays 1 for two more
-       ``apb_pclk`` cycles and falls at the edge that sets DONE with the
-       run's RANK_ERR and ERR_CODE, once any FRAME_ERR of the run is set,
-       so a read that shows BUSY 0 also shows how the run ended.
+       `Resets`_). When a run ends, BUSY stays 1 for two more ``apb_pclk``
+       cycles after the running state has crossed. It falls at the edge
+       that sets DONE with the run's RANK_ERR and ERR_CODE, by which time
+       any FRAME_ERR of the run is set too, so a read that shows BUSY 0
+       also shows how the run ended.
    * - MODEL_VALID
      - The memories hold a model that UNMIX may use. Set when an extraction
        has formed its model and by LOAD. Cleared by START EXTRACT, by a
