@@ -30,7 +30,7 @@ for fault in "${faults[@]}"; do
     echo "not caught: $what"
     status=1
   else
-    echo "caught: $what ($(grep -c ': FAIL' "$out/run.log") of $(( $(wc -w <<< "$cases") + 1 )) runs fail, Icarus's p8 among them)"
+    echo "caught: $what ($(grep -c ': FAIL' "$out/run.log") of $(( $(wc -w <<< "$cases") + 1 )) runs fail, Icarus's run of p8 counted)"
   fi
 done
 # a window access while a command runs must trip the unit's assertion
