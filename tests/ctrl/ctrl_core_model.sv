@@ -55,6 +55,7 @@ module ctrl_core_model (
   int no_candidate_pass = -1;
   int rank_error_k = -1;
   int unmix_latency = 30;
+  int hold_busy = 0;
   bit feed = 1'b1;
 
   // what happened, read by the bench
@@ -231,8 +232,15 @@ module ctrl_core_model (
     end
   end
 
+  // hold_busy keeps the array busy for that many cycles, to stretch a drain
+  always @(posedge clk) begin
+    if (hold_busy != 0) begin
+      hold_busy <= hold_busy - 1;
+    end
+  end
+
   assign ingress_busy = receiving;
-  assign proj_busy = (sum_delay != 0);
+  assign proj_busy = (sum_delay != 0) || (hold_busy != 0);
 
   // active-set unit: a fixed latency per pixel and a model load
   int load_left = 0;

@@ -1013,6 +1013,27 @@ module ctrl_tb;
     stop_and_wait();
   endtask
 
+  // A rank error met before an APB reset shows no edge afterwards, so the
+  // run ends with DONE alone and ERR_CODE 0
+  task automatic test_apb_reset_error();
+    clear_flags();
+    u_model.no_candidate_pass = u_model.passes;
+    start(3'd1, 5'd3, 16'd2, 32'h5);
+    wait (core_rank_err === 1'b1);
+    @(posedge clk);
+    u_model.hold_busy = 120;
+    apb_presetn = 1'b0;
+    #(APB_RESET_NS * 1ns);
+    apb_presetn = 1'b1;
+    repeat (8) align();
+    wait_status(2, 1'b1, 20);
+    if (!core_running) begin
+      fail("the run ended before the APB side had settled");
+    end
+    poll_end("rank error before an APB reset", 32'hFFFF_FFFF, 32'h0000_0104);
+    u_model.no_candidate_pass = -1;
+  endtask
+
   // scan group clocks in test mode
   int grp_pulses[4] = '{0, 0, 0, 0};
   int grp_last[4] = '{-1, -1, -1, -1};
@@ -1170,6 +1191,11 @@ module ctrl_tb;
       sweep(1, 1, APB_RESET_NS, 40, 7000);
       sweep(1, 2, APB_RESET_NS, 40, 7000);
       test_apb_reset_running();
+      // the random synchronizer can take even a long-stable level one edge
+      // late as it fills after the reset, which a real flop does not
+      if (!$test$plusargs("metastable")) begin
+        test_apb_reset_error();
+      end
     end else if (test_name == "both_resets") begin
       sweep(2, 0, CORE_RESET_NS, 110, 2500);
       sweep(2, 2, CORE_RESET_NS, 40, 7000);

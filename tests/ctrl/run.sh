@@ -64,7 +64,7 @@ for seed in 1 2 3; do
 done
 for seed in 4 5 6; do
   run core_reset_meta_$seed pass +test=core_reset +seed=$seed +metastable
-  run apb_reset_meta_$seed pass +test=apb_reset +seed=$seed
+  run apb_reset_meta_$seed pass +test=apb_reset +seed=$seed +metastable
   run both_resets_meta_$seed pass +test=both_resets +seed=$seed
 done
 for seed in 9 10; do
