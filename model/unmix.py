@@ -19,6 +19,14 @@ ASET_LANES = 8
 # Reciprocal seeds, indexed by bits 13:7 of the normalized mantissa
 RECIP_SEED = [((1 << 29) + ((1 << 14) + 128 * k + 64) // 2) // ((1 << 14) + 128 * k + 64) for k in range(128)]
 
+# 1/k for k active entries: r = round(2^(14+n) / k) with n = ceil(log2 k), so 2^14 <= r < 2^15
+COUNT_RECIP = [(0, 0)] + [(((1 << (14 + (k - 1).bit_length())) + k // 2) // k, (k - 1).bit_length())
+                          for k in range(1, MAX_P + 1)]
+
+# Exponent margins of the metric sum-to-one, D = t_n - b - mu_n (see Unmixing, Sum-to-one)
+MARGIN_SHIFT = -14
+MARGIN_RANGE = -7
+
 __all__ = [
     "Model",
     "Result",
@@ -150,18 +158,34 @@ class Result:
         self.pivots = []
         self.values = []
         self.beats = []
+        self.euclidean = 0
 
 
-def _sum_to_one(a, s, t, p):
+def euclidean_needed(t, block, mu_n):
+    """True where the metric sum-to-one could need a negative shift or leave the range of a."""
+    t_m, t_n = t
+    margin = t_n - block - mu_n
+    return t_m == 0 or margin < MARGIN_SHIFT or (block > 0 and margin < MARGIN_RANGE)
+
+
+def _sum_to_one(a, s, t, p, active, fallback=True):
+    """a <- a - s (1^T a - 1) t, or a <- a - u (1^T a - 1) / k over the k active entries."""
     mu = sum(a[:p]) - ONE
     mu_m, mu_n = norm16(mu)
     t_m, t_n = t
     lam_m, lam_n = norm16(mu_m * t_m)
     top = max(bit_length(value) for value in s[:p])
     block = max(0, top - 15)
+    if fallback and euclidean_needed(t, block, mu_n):
+        count_m, count_n = COUNT_RECIP[sum(active)]
+        shift = clamp_shift(29 + count_n - mu_n)
+        for i in range(p):
+            a[i] = mac(a[i], count_m if active[i] else 0, mu_m, shift, A_BITS)
+        return True
     shift = clamp_shift(t_n + 44 - block - lam_n - mu_n)
     for i in range(p):
         a[i] = mac(a[i], s[i] >> block, lam_m, shift, A_BITS)
+    return False
 
 
 def _step(a, s, w, active, p, pivot):
@@ -195,8 +219,12 @@ def _step(a, s, w, active, p, pivot):
     return recip(sum(s[:p]))
 
 
-def active_set(model, ab):
-    """Sum-to-one and active-set steps for one vector of P unconstrained abundances."""
+def active_set(model, ab, fallback=True):
+    """Sum-to-one and active-set steps for one vector of P unconstrained abundances.
+
+    fallback=False leaves out the Euclidean sum-to-one, which loses sum-to-one on some
+    ill-conditioned models; test generators use it to find such pixels.
+    """
     p = model.p
     a = list(ab) + [0] * (MAX_P - p)
     s = list(model.s)
@@ -205,7 +233,7 @@ def active_set(model, ab):
     active = [True] * p
     result = Result()
 
-    _sum_to_one(a, s, t, p)
+    result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
     while True:
         if sum(active) == 1:
             result.lone = True
@@ -216,7 +244,7 @@ def active_set(model, ab):
         pivot = min(negative, key=lambda i: (a[i], i))
         result.pivots.append(pivot)
         t = _step(a, s, w, active, p, pivot)
-        _sum_to_one(a, s, t, p)
+        result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
         result.steps += 1
 
     values = []

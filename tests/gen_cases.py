@@ -10,10 +10,12 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import engine, unmix  # noqa: E402
-from model.scene import spectra  # noqa: E402
+from model.scene import bright_pixel, conditioned_spectra, outside_mixture, pixel_of, spectra  # noqa: E402
 
 BANDS = 128
 NOISE = 2.0
+SUM_TOLERANCE = 8
+BRIGHT_KINDS = ("flat", "endmember", "mixture")
 
 
 def to_pixels(rows):
@@ -63,6 +65,7 @@ class Case:
         self.outcome = None
         self.keep_gram = False
         self.notes = ""
+        self.kinds = []
 
     def run(self):
         train_beats = []
@@ -124,7 +127,8 @@ def case_workload():
 
 
 def isolated_steps(model, banks, endmembers, rng, counts):
-    """Pixels with one chosen support each: the entries off the support are pushed negative."""
+    """Pixels with one chosen support each: the entries off the support are pushed negative.
+    Only pixels whose every sum-to-one runs along s are taken."""
     p = model.p
     found = {}
     for _ in range(100000):
@@ -139,9 +143,9 @@ def isolated_steps(model, banks, endmembers, rng, counts):
         a /= a.sum()
         pixel = mixture(endmembers, a, rng)
         ab = unmix.project(banks, model.shifts, pixel, p)
-        steps = unmix.active_set(model, ab).steps
-        if steps in counts and steps not in found:
-            found[steps] = pixel
+        result = unmix.active_set(model, ab)
+        if result.steps in counts and result.steps not in found and result.euclidean == 0:
+            found[result.steps] = pixel
     missing = [k for k in counts if k not in found]
     if missing:
         raise RuntimeError("no pixel with %r steps" % missing)
@@ -214,6 +218,132 @@ def host_image(endmembers, lanes=8):
         for i in range(j + 1):
             gram[unmix.tri(i, j)] = int(np.floor(ginv[i, j] * 2.0 ** exponent)) & 0xFFFFFFFF
     return banks, gram
+
+
+def ill_conditioned_model(p, low, high, seed):
+    """A host-written model of p smooth spectra whose condition number lies between low and high."""
+    rng = np.random.default_rng(seed)
+    endmembers, condition = conditioned_spectra(p, low, high, rng)
+    banks, gram = host_image(endmembers)
+    return endmembers, banks, gram, condition
+
+
+def extracted_model(p, seed, low=147.0, high=300.0, count=24):
+    """The engine's own extraction at P = p from a training subset, with a condition number of low to high."""
+    rng = np.random.default_rng(seed)
+    for _ in range(50):
+        train, result = extracted(p, count, rng, 0x5EED0000 + p)
+        condition = float(np.linalg.cond(np.array(result.endm, dtype=float)))
+        if low <= condition <= high:
+            return train, result, condition
+    raise RuntimeError("no extraction with a condition number of %g to %g" % (low, high))
+
+
+def sweep_pixels(endmembers, rng, count):
+    """count pixels of each kind: mixtures outside the simplex, then flat, endmember and mixture bright pixels."""
+    pixels = {"outside": [pixel_of(outside_mixture(endmembers, rng), endmembers, rng) for _ in range(count)]}
+    for kind in BRIGHT_KINDS:
+        pixels[kind] = [bright_pixel(endmembers, rng, kind) for _ in range(count)]
+    return pixels
+
+
+def sum_error(result):
+    """Distance of the output vector from sum-to-one in LSB, zero for the lone survivor."""
+    return 0 if result.lone else sum(result.values) - 0x8000
+
+
+def sum_misses(banks, gram, p, pixels, fallback=False):
+    """The pixels whose abundances miss sum-to-one by more than SUM_TOLERANCE.
+
+    With fallback=False the unit's rule without the Euclidean sum-to-one is applied, so the
+    pixels returned are those that an active-set unit without it gets wrong.
+    """
+    model = unmix.load_model(gram, p)
+    misses = []
+    for pixel in pixels:
+        ab = unmix.project(banks, model.shifts, pixel, p)
+        if abs(sum_error(unmix.active_set(model, ab, fallback))) > SUM_TOLERANCE:
+            misses.append(pixel)
+    return misses
+
+
+def missed_pixels(endmembers, banks, gram, p, rng, per_kind=4, least=8, tries=1200):
+    """Pixels that miss sum-to-one without the Euclidean sum-to-one, up to per_kind of each kind
+    (outside the simplex, flat, endmember, bright mixture), the one with most steps first.
+    None when the model gives fewer than least."""
+    model = unmix.load_model(gram, p)
+    kinds = ("outside",) + BRIGHT_KINDS
+    found = {kind: [] for kind in kinds}
+    for index in range(tries):
+        kind = kinds[index % len(kinds)]
+        if len(found[kind]) == per_kind:
+            continue
+        if kind == "outside":
+            pixel = pixel_of(outside_mixture(endmembers, rng), endmembers, rng)
+        else:
+            pixel = bright_pixel(endmembers, rng, kind)
+        ab = unmix.project(banks, model.shifts, pixel, p)
+        before = unmix.active_set(model, ab, fallback=False)
+        if abs(sum_error(before)) > SUM_TOLERANCE:
+            found[kind].append((before.steps, kind, pixel))
+    chosen = [item for kind in kinds for item in found[kind]]
+    if len(chosen) < least:
+        return None
+    deepest = max(range(len(chosen)), key=lambda i: chosen[i][0])
+    return [chosen[deepest]] + chosen[:deepest] + chosen[deepest + 1:]
+
+
+def sum_case(name, p, low, high, seed, extract=False):
+    """Pixels that miss sum-to-one without the Euclidean sum-to-one, on the first model from seed on
+    that gives enough of them, with ordinary pixels after the first and at the end."""
+    for model_seed in range(seed, seed + 100):
+        rng = np.random.default_rng(model_seed)
+        if extract:
+            case = Case(name, p, "extract", 0x5EED0000 + p, 24)
+            case.train, result, condition = extracted_model(p, model_seed, low, high)
+            endmembers = np.array(result.endm, dtype=float)
+            banks, gram = result.banks, result.gram
+        else:
+            case = Case(name, p, "unmix", 0)
+            endmembers, banks, gram, condition = ill_conditioned_model(p, low, high, model_seed)
+            case.endm = [list(map(int, row)) for row in endmembers]
+            case.banks, case.gram = banks, gram
+        missed = missed_pixels(endmembers, banks, gram, p, rng)
+        if missed is not None:
+            break
+    else:
+        raise RuntimeError("no model gives pixels that miss sum-to-one")
+    ordinary = [pixel_of(rng.dirichlet(np.ones(p)), endmembers, rng) for _ in range(4)]
+    pixels = [pixel for _, _, pixel in missed]
+    case.scene = pixels[:1] + ordinary[:2] + pixels[1:] + ordinary[2:]
+    labels = [kind for _, kind, _ in missed]
+    case.kinds = labels[:1] + ["ordinary"] * 2 + labels[1:] + ["ordinary"] * 2
+    counts = ", ".join("%d %s" % (sum(1 for _, k, _ in missed if k == kind), kind)
+                       for kind in ("outside",) + BRIGHT_KINDS)
+    model = unmix.load_model(gram, p)
+    steps = unmix.active_set(model, unmix.project(banks, model.shifts, pixels[0], p)).steps
+    source = "The engine's own extraction" if extract else "A host-written model"
+    case.notes = ("%s of %d spectra with a condition number of %.0f. %d pixels that miss sum-to-one "
+                  "without the Euclidean sum-to-one (%s), the first with %d steps, then two ordinary "
+                  "pixels after the first and two at the end."
+                  % (source, p, condition, len(missed), counts, steps))
+    return case
+
+
+def case_sum11():
+    return sum_case("sum11", 11, 230.0, 260.0, 2511)
+
+
+def case_sum14():
+    return sum_case("sum14", 14, 280.0, 300.0, 2514)
+
+
+def case_sum9():
+    return sum_case("sum9", 9, 147.0, 170.0, 2509)
+
+
+def case_sum10():
+    return sum_case("sum10", 10, 200.0, 300.0, 2510, extract=True)
 
 
 def case_loaded():
@@ -315,7 +445,7 @@ def case_stress():
 
 
 CASES = [case_workload, case_p16, case_p1, case_p11, case_loaded, case_rank, case_large, case_singular,
-         case_stress, case_residual]
+         case_stress, case_residual, case_sum11, case_sum14, case_sum9, case_sum10]
 
 
 def write_words(path, words, digits):

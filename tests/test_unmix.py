@@ -150,6 +150,57 @@ def test_dr01_step_writes_exact_zeros():
     assert not active[2]
 
 
+def test_count_reciprocal_within_half_a_unit():
+    for k in range(1, 17):
+        r, n = unmix.COUNT_RECIP[k]
+        assert (1 << 14) <= r < (1 << 15)
+        assert abs(r - 2.0 ** (14 + n) / k) <= 0.5
+
+
+def test_sum_to_one_along_s_never_needs_a_negative_shift():
+    # every exponent set that keeps the correction along s: S >= 0, and below 2^23 when b > 0
+    for t_n in range(1, 40):
+        for block in range(0, 9):
+            for mu_n in range(0, 30):
+                if unmix.euclidean_needed((1 << 14, t_n), block, mu_n):
+                    continue
+                for lam_n in (28, 29, 30):
+                    shift = t_n + 44 - block - lam_n - mu_n
+                    assert shift >= 0
+                    if block > 0:
+                        assert 30 - shift <= 23
+    assert unmix.euclidean_needed((0, 0), 0, 0)
+
+
+@pytest.mark.parametrize("name", ["sum11", "sum14", "sum9", "sum10"])
+def test_sum_cases_meet_sum_to_one_with_the_euclidean_form(built, name):
+    case = built[name]
+    model = unmix.load_model(case.gram, case.p)
+    missed = 0
+    for pixel, result in zip(case.scene, case.outcome.results):
+        assert abs(gen_cases.sum_error(result)) <= gen_cases.SUM_TOLERANCE
+        ab = unmix.project(case.banks, model.shifts, pixel, case.p)
+        without = unmix.active_set(model, ab, fallback=False)
+        missed += abs(gen_cases.sum_error(without)) > gen_cases.SUM_TOLERANCE
+    assert missed >= 8
+
+
+def test_ill_conditioned_models_sum_to_one():
+    missed = {True: 0, False: 0}
+    for index, p in enumerate((9, 12, 16)):
+        endmembers, banks, gram, _ = gen_cases.ill_conditioned_model(p, 147.0, 800.0, 40 + index)
+        rng = np.random.default_rng(50 + index)
+        model = unmix.load_model(gram, p)
+        for pixels in gen_cases.sweep_pixels(endmembers, rng, 12).values():
+            for pixel in pixels:
+                ab = unmix.project(banks, model.shifts, pixel, p)
+                for fallback in (True, False):
+                    result = unmix.active_set(model, ab, fallback)
+                    missed[fallback] += abs(gen_cases.sum_error(result)) > gen_cases.SUM_TOLERANCE
+    assert missed[True] == 0
+    assert missed[False] > 0
+
+
 def test_dr02_step_pixel_leaves_no_trace_on_the_next(built):
     case = built["loaded"]
     model = unmix.load_model(case.gram, 8)
@@ -235,7 +286,7 @@ def read_words(path):
 
 
 @pytest.mark.parametrize("name", ["workload", "p16", "p1", "p11", "loaded", "rank", "large", "singular", "stress",
-                                  "residual"])
+                                  "residual", "sum11", "sum14", "sum9", "sum10"])
 def test_committed_case_matches_generator(built, name, tmp_path):
     case = built[name]
     gen_cases.write_case(case, str(tmp_path))
