@@ -3,7 +3,9 @@
 // A start load reads W, the row shifts and W again row by row to form s and t exactly. Each
 // pixel's vector is taken from the lanes, sum-to-one runs on eight multiply-accumulate units,
 // and while an active abundance is negative a 38-cycle step removes the most negative one by a
-// rank-one downdate of W. The packer writes the vector into the output FIFO, and after a pixel
+// rank-one downdate of W. Where the exponents show that the correction along s could need a
+// negative shift or leave the range of a, sum-to-one spreads the correction evenly over the
+// active entries instead. The packer writes the vector into the output FIFO, and after a pixel
 // that took a step W is read again and s and t come back from their master copies.
 module emu_aset (
   input  logic        clk,
@@ -80,6 +82,18 @@ module emu_aset (
   function automatic logic [7:0] column_start(input logic [3:0] j);
     return 8'((int'(j) * (int'(j) + 1)) / 2);
   endfunction
+
+  // 1/k for k active entries, r = round(2^(14+n) / k) in bits 14:0 and n = ceil(log2 k) above
+  function automatic logic [16:0][17:0] count_table();
+    int exponent;
+    count_table = '0;
+    for (int k = 1; k <= 16; k++) begin
+      exponent = $clog2(k);
+      count_table[k] = {3'(exponent), 15'(((1 << (14 + exponent)) + k / 2) / k)};
+    end
+  endfunction
+
+  localparam logic [16:0][17:0] COUNT_RECIP = count_table();
 
   // bits that the largest value of a set needs besides its sign, from the OR of the magnitudes
   function automatic logic [5:0] top_bit(input logic [23:0] merged);
@@ -228,6 +242,7 @@ module emu_aset (
   logic [15:0] beta_mantissa;
   logic [5:0]  beta_exponent;
   logic [5:0]  s_exponent;
+  logic [15:0] mu_mantissa;
   logic [5:0]  mu_exponent;
   logic [15:0] lambda_mantissa;
   logic [5:0]  lambda_exponent;
@@ -936,6 +951,7 @@ module emu_aset (
     .beta_mantissa  (beta_mantissa),
     .beta_exponent  (beta_exponent),
     .s_exponent     (s_exponent),
+    .mu_mantissa    (mu_mantissa),
     .mu_exponent    (mu_exponent),
     .lambda_mantissa(lambda_mantissa),
     .lambda_exponent(lambda_exponent),
@@ -997,12 +1013,41 @@ module emu_aset (
     end
   end
 
+  // Euclidean sum-to-one: with D = t_n - b - mu_n the shift along s is at least D + 14, and
+  // with b > 0 its largest correction is below 2^(16 - D). Below D = -14, below D = -7 with
+  // b > 0, and for 1^T s <= 0 (t = 0) the correction (1^T a - 1) / k goes to each active entry
+  // instead. The inputs settle two cycles before sum-to-one issues, so the choice is registered.
+  logic [4:0]        active_count;
+  logic [14:0]       count_mantissa;
+  logic [2:0]        count_exponent;
+  logic signed [7:0] margin;
+  logic              euclidean;
+  logic [5:0]        euclidean_shift;
+
+  always_comb begin
+    active_count = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      active_count = active_count + 5'(active[i]);
+    end
+  end
+
+  assign margin = 8'(t_exponent) - 8'(s_block) - 8'(mu_exponent);
+
+  always_ff @(posedge clk) begin
+    count_mantissa <= COUNT_RECIP[active_count][14:0];
+    count_exponent <= COUNT_RECIP[active_count][17:15];
+    euclidean <= (t_mantissa == 15'd0) | (margin < -8'sd14) | ((s_block != 6'd0) & (margin < -8'sd7));
+    euclidean_shift <= clamp_shift(9'sd29 + 9'(count_exponent) - 9'(mu_exponent));
+  end
+
   // shift counts from the exponents, which are settled before their operations issue
   always_comb begin
     case (issue_kind)
       KIND_SCALE: mac_shift = column_bits;
       KIND_A: begin
-        if (sum_to_one) begin
+        if (sum_to_one & euclidean) begin
+          mac_shift = euclidean_shift;
+        end else if (sum_to_one) begin
           mac_shift = clamp_shift(9'(t_exponent) + 9'sd44 - 9'(s_block) - 9'(lambda_exponent) - 9'(mu_exponent));
         end else begin
           mac_shift = clamp_shift(9'(r_exponent) + 9'sd44 - 9'(alpha_exponent) - 9'(a_exponent));
@@ -1041,7 +1086,15 @@ module emu_aset (
     case (issue_kind)
       KIND_SCALE: coef_common = 16'(-$signed({1'b0, r_mantissa}));
       KIND_S: coef_common = beta_mantissa;
-      default: coef_common = sum_to_one ? lambda_mantissa : alpha_mantissa;
+      default: begin
+        if (sum_to_one & euclidean) begin
+          coef_common = mu_mantissa;
+        end else if (sum_to_one) begin
+          coef_common = lambda_mantissa;
+        end else begin
+          coef_common = alpha_mantissa;
+        end
+      end
     endcase
   end
 
@@ -1061,6 +1114,8 @@ module emu_aset (
     always_comb begin
       if ((issue_kind == KIND_W) & first_column[u]) begin
         mac_data[u] = c[0];
+      end else if ((issue_kind == KIND_A) & sum_to_one & euclidean) begin
+        mac_data[u] = active[element] ? 16'(count_mantissa) : 16'd0;
       end else if ((issue_kind == KIND_A) & sum_to_one) begin
         mac_data[u] = s_top[15:0];
       end else if (issue_high | (issue_kind == KIND_W)) begin

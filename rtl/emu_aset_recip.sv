@@ -31,6 +31,7 @@ module emu_aset_recip (
   output logic signed [15:0] beta_mantissa,
   output logic [5:0]         beta_exponent,
   output logic [5:0]         s_exponent,
+  output logic signed [15:0] mu_mantissa,
   output logic [5:0]         mu_exponent,
   output logic signed [15:0] lambda_mantissa,
   output logic [5:0]         lambda_exponent,
@@ -79,7 +80,6 @@ module emu_aset_recip (
   logic [14:0]        y;
   logic signed [15:0] a_mantissa;
   logic signed [15:0] s_mantissa;
-  logic signed [15:0] mu_mantissa;
   logic signed [15:0] stored_alpha_mantissa;
   logic [5:0]         stored_alpha_exponent;
   logic signed [15:0] stored_lambda_mantissa;
