@@ -19,6 +19,12 @@ declare -A vectors=(
   [random16]="--case p16 --random 120 --spread 0.08 --seed 3"
   [random8]="--case loaded --random 200 --spread 0.25 --seed 4"
   [restart]="--case p11"
+  [sum11]="--case sum11"
+  [sum14]="--case sum14"
+  [sum9]="--case sum9"
+  [sum10]="--case sum10"
+  [random11]="--case sum11 --random 150 --spread 0.3 --seed 10"
+  [stress]="--case stress"
 )
 declare -A plusargs=(
   [loaded]="+ready=100"
@@ -30,8 +36,14 @@ declare -A plusargs=(
   [random16]="+ready=80 +seed=7"
   [random8]="+ready=50 +gap=1 +seed=8"
   [restart]="+second=$out/loaded +ready=90 +seed=9"
+  [sum11]="+ready=100"
+  [sum14]="+isolated=1"
+  [sum9]="+ready=60 +gap=1 +seed=13"
+  [sum10]="+ready=40 +seed=14"
+  [random11]="+ready=70 +seed=15"
+  [stress]="+ready=100"
 )
-order=(loaded workload p16 p11 p1 large random16 random8 restart mac pivot)
+order=(loaded workload p16 p11 p1 large random16 random8 restart sum11 sum14 sum9 sum10 random11 stress mac pivot)
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
