@@ -83,17 +83,18 @@ module emu_aset (
     return 8'((int'(j) * (int'(j) + 1)) / 2);
   endfunction
 
-  // 1/k for k active entries, r = round(2^(14+n) / k) in bits 14:0 and n = ceil(log2 k) above
-  function automatic logic [16:0][17:0] count_table();
+  // 1/k for k active entries, 18 bits each: r = round(2^(14+n) / k) in bits 14:0 and
+  // n = ceil(log2 k) above
+  function automatic logic [305:0] count_table();
     int exponent;
     count_table = '0;
     for (int k = 1; k <= 16; k++) begin
       exponent = $clog2(k);
-      count_table[k] = {3'(exponent), 15'(((1 << (14 + exponent)) + k / 2) / k)};
+      count_table[18 * k +: 18] = {3'(exponent), 15'(((1 << (14 + exponent)) + k / 2) / k)};
     end
   endfunction
 
-  localparam logic [16:0][17:0] COUNT_RECIP = count_table();
+  localparam logic [305:0] COUNT_RECIP = count_table();
 
   // bits that the largest value of a set needs besides its sign, from the OR of the magnitudes
   function automatic logic [5:0] top_bit(input logic [23:0] merged);
@@ -1033,9 +1034,13 @@ module emu_aset (
 
   assign margin = 8'(t_exponent) - 8'(s_block) - 8'(mu_exponent);
 
+  logic [17:0] count_entry;
+
+  assign count_entry = COUNT_RECIP[18 * active_count +: 18];
+
   always_ff @(posedge clk) begin
-    count_mantissa <= COUNT_RECIP[active_count][14:0];
-    count_exponent <= COUNT_RECIP[active_count][17:15];
+    count_mantissa <= count_entry[14:0];
+    count_exponent <= count_entry[17:15];
     euclidean <= (t_mantissa == 15'd0) | (margin < -8'sd14) | ((s_block != 6'd0) & (margin < -8'sd7));
     euclidean_shift <= clamp_shift(9'sd29 + 9'(count_exponent) - 9'(mu_exponent));
   end
