@@ -10,6 +10,8 @@ link_design emu_aset
 
 create_clock -name clk -period 8.47 [get_ports clk]
 create_clock -name clk_w -period 8.47 [get_ports clk_w]
+create_clock -name clk_mac -period 8.47 [get_ports clk_mac]
+create_clock -name clk_vec -period 8.47 [get_ports clk_vec]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 
 # Cells as the flow counts them, without the mapper's buffers
