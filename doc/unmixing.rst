@@ -50,9 +50,10 @@ and a 16-bit coefficient k into a base value b,
 
 which equals ``b - roundshift(d k, S)`` and needs a single subtraction after
 the shifter. The result saturates to the width of the destination (24 bits
-for a and s, 16 for W and v). Shift counts are clamped to 0 to 63. A count
-below zero would only occur for models far outside the Gram memory's rules,
-and it is taken as zero.
+for a and s, 16 for W and v). Shift counts are clamped to 0 to 63, so a
+count below zero is taken as zero. Sum-to-one never issues such a count
+(see `Sum-to-one`_), but the update of a in a step can need one on an
+ill-conditioned model (see `Error budget`_).
 
 Loading the model
 -----------------
@@ -99,14 +100,18 @@ The unit has its own Newton-Raphson reciprocal with a 16x16 multiplier.
 The seed is good to about 2^-8, so one iteration lands within two units of
 the last place of the 15-bit result (largest relative error 2^-14.1 over
 all x below 2^28). A value x <= 0 gives r = 0, n = 0, which turns every
-product that uses it into zero. That happens only for a W that is not
-positive definite, and then the pixel still finishes.
+product that uses it into zero. Both operands, c_p and 1^T s, are positive
+in exact arithmetic for a positive definite W, but the rounding of the
+downdated W and s can bring either to zero or below on an ill-conditioned
+model. A step with c_p <= 0 then changes only the pivot's entries, and a
+t of zero sends sum-to-one to its Euclidean form.
 
 Sum-to-one
 ----------
 
-``a <- a - s (1^T a - 1) t`` runs over all P entries. Removed entries have
-a_i = s_i = 0 and stay zero, so the sums need no mask.
+Sum-to-one normally corrects a along s, ``a <- a - s (1^T a - 1) t``, over
+all P entries. Removed entries have a_i = s_i = 0 and stay zero, so the
+sums need no mask.
 
 ==========================  ==============================================
 step                        computed as
@@ -122,7 +127,46 @@ a_i                         mac(a_i, s_i >> b, l_m, S), 24 bits
 
 The block shift takes the top 16 bits of s (floor) for the product, so the
 sum-to-one needs one 16x16 pass. The product's error is below
-2^-15 max(abs(s_i)) (1^T a - 1) t, a fraction of an output LSB.
+2^-15 max(abs(s_i)) (1^T a - 1) t, a fraction of an output LSB while 1^T s
+is not far below the largest s_i.
+
+On an ill-conditioned model the downdated W and s lose their low bits with
+every step, and 1^T s over the active entries can fall far below the
+largest s_i, or to zero and below, although its exact value is positive.
+The correction along s then needs a negative shift or leaves the range of
+a, and the vector no longer sums to one. The unit sees this coming from the
+exponents it already has. With the margin D = t_n - b - mu_n, and because
+abs(s_i >> b) <= 2^15, abs(l_m) <= 2^15 and 28 <= l_n <= 30 whenever mu
+and t are nonzero, the shift is S >= D + 14 and every correction along s
+is below 2^(30 - S) <= 2^(16 - D). The correction goes evenly to the k
+active entries instead, ``a <- a - u (1^T a - 1) / k`` with u the active
+mask, when
+
+- t = 0, that is 1^T s <= 0,
+- D < -14, where S could be negative, or
+- b > 0 and D < -7, where a correction could reach 2^23, the range of a.
+
+With b = 0 the s_i can lie far below 2^15, so the range bound says little
+there and only the sign of S is guarded. The choice is registered in the
+cycle before sum-to-one issues, when t, b and mu_n are already settled, so
+the schedule is the same for both forms.
+
+==========================  ==============================================
+step                        computed as
+==========================  ==============================================
+k                           number of active entries
+(r_k, n_k)                  n_k = ceil(log2 k),
+                            r_k = round(2^(14 + n_k) / k), a constant
+                            table of 16 entries
+a_i                         mac(a_i, r_k, mu_m, 29 + n_k - mu_n) for an
+                            active i, unchanged otherwise, 24 bits
+==========================  ==============================================
+
+The data operand is r_k for an active entry and zero otherwise, and the
+coefficient is mu_m, so the product is (1^T a - 1) / k within 2^-14 of its
+value, as along s. A pixel ends only when no active entry is negative, so
+after its last sum-to-one of either form every active entry lies between 0
+and 1, and the packer's clamp cannot break the sum.
 
 Active-set step
 ---------------
@@ -151,7 +195,8 @@ update W                    W_ij = mac(W_ij, c_i, v_j, 14 + n_r - n_c)
 removal                     a_p = s_p = 0, W_ip = W_pj = 0, active bit p
                             cleared
 second reciprocal           t = recip(sum over i of s_i)
-sum-to-one                  as above, with the new t
+sum-to-one                  as above, with the new t and the active
+                            entries left
 ==========================  ==============================================
 
 The updates use a - c (a_p/c_p) and s - c (s_p/c_p), which equal the
@@ -246,7 +291,10 @@ The unit bench (``tests/aset/run.sh``) drives ``emu_aset`` alone with a model
 of the Gram memory and compares every ``m_axis`` beat with the model. Each
 run takes the unconstrained vectors that the model's lanes compute from a
 generated case, or random vectors on a case's model, and the row shifts
-forwarded during the start load are checked against the memory. A run with
+forwarded during the start load are checked against the memory. The
+``sum`` cases hold pixels on ill-conditioned models that miss sum-to-one
+without its Euclidean form, so their runs and ``random11`` fail on an RTL
+without it, and ``stress`` has a model with 1^T s below zero. A run with
 ``+isolated=1`` sends each vector alone and times it from its first row to
 its last beat, so the difference to a vector without a step, divided by the
 steps, is the step time. An assertion in the unit fails when a removed index
@@ -276,14 +324,22 @@ random16    120 random, P = 16                ready 80%            pass
 random8     200 random, P = 8, 1 to 7 steps   gaps, ready 50%      pass
 restart     ``p11``, then a start with        ready 90%            pass
             ``loaded``'s image
+sum11       13 of ``sum11``                   back to back         pass
+sum14       12 of ``sum14``, up to 13 steps   one at a time        pass, 38
+                                                                   cycles a
+                                                                   step
+sum9        12 of ``sum9``                    gaps, ready 60%      pass
+sum10       12 of ``sum10``                   ready 40%            pass
+random11    150 random on ``sum11``'s model   ready 70%            pass
+stress      10 of ``stress``                  back to back         pass
 mac         400,000 random operations         every cycle          pass
 pivot       20,000 random vectors             every fourth cycle   pass
 ==========  ================================  ===================  ========
 
-The results are those of ``tests/aset/run.sh`` on the RTL that registers
-the normalizer's result (the 38-cycle step). On the same RTL every run of
-the top-level testbench passes in ``signoff run --only bench``, with 129
-cycles a pixel on ``workload`` and 38 cycles a step on ``p16``.
+The results are those of ``tests/aset/run.sh`` on the RTL of 4313649. On
+the same RTL every run of the top-level testbench passes in ``signoff run
+--only bench``, with 129 cycles a pixel on ``workload`` and 38 cycles a
+step on ``p16``.
 
 Size
 ----
@@ -305,6 +361,8 @@ RTL                flow cells   flow area       plain cells  plain area
 =================  ===========  ==============  ===========  ==============
 de17ac0            59,870       800,982         48,741       762,164
 52f8610            45,858       671,625         37,382       629,972
+0c426e5            45,576       668,390         37,153       630,398
+4313649            46,018       673,210         37,465       633,835
 =================  ===========  ==============  ===========  ==============
 
 The flip-flops went from 6,147 to 6,135. The flow's hierarchical synthesis,
@@ -324,6 +382,11 @@ RTL. The savings came from:
 - the summing tree fed from one register behind the units instead of a
   four-way multiplexer over a and s, which saves about 600 cells but adds
   192 flip-flops and about 7,000 um2.
+
+The Euclidean sum-to-one (4313649) adds 24 flip-flops (6,159 to 6,183)
+and about 0.7% of area: the count of active entries, its reciprocal table,
+the registered choice and a third input on the data, coefficient and shift
+multiplexers of sum-to-one.
 
 =====================  ======  ==========
 part, alone            cells   flip-flops
@@ -353,10 +416,11 @@ Timing
 ------
 
 ``tests/aset/timing.sh`` also times both netlists in OpenROAD at the slow
-corner (1.08 V, 125 C) with ideal clocks and wires, 8.47 ns on ``clk`` and
-``clk_w`` and 0.25 ns of setup uncertainty. Fanout is repaired first
-(``repair_design -pre_placement`` with gain buffering and a fanout limit of
-8), so the paths show the logic's own depth. Nothing is placed, and
+corner (1.08 V, 125 C) with ideal clocks and wires, 8.47 ns on ``clk``,
+``clk_w``, ``clk_mac`` and ``clk_vec`` and 0.25 ns of setup uncertainty.
+Fanout is repaired first (``repair_design -pre_placement`` with gain
+buffering and a fanout limit of 8), so the paths show the logic's own
+depth. Nothing is placed, and
 placement is expected to cost about 0.6 ns, which is why 1.0 ns of margin
 is aimed at.
 
@@ -370,7 +434,20 @@ de17ac0    +0.80 ns          +0.35 ns          start-load row sum, normalizer,
 78668b5    +1.43 ns          +0.94 ns          normalizer into its result register
                                                (``held_mantissa``, ``held_exponent``)
 d36f25a    +1.91 ns          +1.56 ns          as for 78668b5
+0c426e5    +1.97 ns          +1.40 ns          as for 78668b5
+4313649    +1.69 ns          +1.28 ns          as for 78668b5; plain mapping,
+                                               multiply-accumulate product
 =========  ================  ================  =====================================
+
+Up to d36f25a only ``clk`` and ``clk_w`` were constrained, which left the
+registers on ``clk_mac`` and ``clk_vec`` (the units' operands and results,
+a, s, v and c) untimed. With all four clocks 0c426e5 gives the same worst
+slacks, and those registers keep at least 1.51 ns (the plain mapping's
+product register, ``doubled``). The logic of the Euclidean sum-to-one ends
+on paths with more than 4.2 ns of slack and leaves the normalizer's path
+as it was. The same logic written with a two-dimensional table (d873af2)
+gave +1.32 ns and +1.15 ns on the normalizer's path and 46,207 cells, which
+is again ABC's mapping.
 
 ABC maps the same paths differently after small changes elsewhere, so the
 slacks move between runs. The RTL of eacec5a, which differs from 52f8610
@@ -413,8 +490,27 @@ reciprocal, s_p / c_p and v to 20 bits would make every multiply-accumulate
 unit 20x20 and two pipeline stages deep, which roughly doubles the unit,
 while the unit's own error on the workload is already below one LSB on
 average (`Accuracy`_). The 16-bit widths are kept. Pixels that need several steps on a poorly conditioned model lose
-more, because each downdate adds the rounding of a 16-bit W. The figures
-below come from the model's test on the generated cases.
+more, because each downdate adds the rounding of a 16-bit W.
+
+On ill-conditioned models that rounding builds up. ``python3
+tests/sum_sweep.py`` runs 3,600 vectors on host models with P = 9 to 16 and
+condition numbers of 147 to 800 and on the engine's own extractions at
+P = 10: mixtures with abundances down to -0.6, flat pixels near full scale,
+endmembers scaled to full scale and bright mixtures. Over a pixel's steps
+the exact 1^T s of the active entries falls from tens of thousands of units
+of s to below a hundred, while the unit's value drifts from it by up to
+tens of units a step and ends near zero or below. Sum-to-one takes its
+Euclidean form at least once in 1,891 of the vectors, and every vector
+sums to one within 8 LSB (661 would miss without the Euclidean form, with
+sums of up to four times one). The abundances of those pixels stay
+inaccurate, however. Against a fully constrained least-squares solution in
+double precision, on the 567 of them whose lane results do not saturate,
+the largest error is the full scale for the median pixel, and its mean is
+23,308 LSB (28,314 without the Euclidean form), because the
+drifted W and s pick other pivots, and in about one step in eight of the
+sweep the update of a needs a negative shift and is cut. Only wider W and
+s would mend that. The figures of `Accuracy`_ come from the model's test
+on the generated cases.
 
 Accuracy
 --------
