@@ -502,15 +502,20 @@ of s to below a hundred, while the unit's value drifts from it by up to
 tens of units a step and ends near zero or below. Sum-to-one takes its
 Euclidean form at least once in 1,891 of the vectors, and every vector
 sums to one within 8 LSB (661 would miss without the Euclidean form, with
-sums of up to four times one). The abundances of those pixels stay
-inaccurate, however. Against a fully constrained least-squares solution in
-double precision, on the 567 of them whose lane results do not saturate,
-the largest error is the full scale for the median pixel, and its mean is
-23,308 LSB (28,314 without the Euclidean form), because the
-drifted W and s pick other pivots, and in about one step in eight of the
-sweep the update of a needs a negative shift and is cut. Only wider W and
-s would mend that. The figures of `Accuracy`_ come from the model's test
-on the generated cases.
+sums of up to four times one). Either form leaves up to 2^-14 of its
+correction, about 2 LSB for each unit of 1^T a - 1, because t and r_k have
+15 bits. With ``--seed 26 --models 64 --extractions 8`` (7,200 vectors)
+four flat pixels on one extraction miss by 9 to 11 LSB in this way, their
+last sum-to-one correcting 1^T a - 1 = 5.
+
+The abundances of the 661 pixels stay inaccurate, however. Against a fully
+constrained least-squares solution in double precision, on the 567 of them
+whose lane results do not saturate, the largest error is the full scale
+for the median pixel, and its mean is 23,308 LSB (28,314 without the
+Euclidean form), because the drifted W and s pick other pivots, and in
+about one step in eight of the sweep the update of a needs a negative
+shift and is cut. Only wider W and s would mend that. The figures of
+`Accuracy`_ come from the model's test on the generated cases.
 
 Accuracy
 --------
