@@ -318,7 +318,11 @@ STATUS fields:
    * - BUSY
      - A START is in flight or the core is running. After an APB reset it
        is also 1 until the core's running state has crossed (see
-       `Resets`_).
+       `Resets`_). When a run ends, BUSY stays 1 for two more ``apb_pclk``
+       cycles after the running state has crossed. It falls at the edge
+       that sets DONE with the run's RANK_ERR and ERR_CODE, by which time
+       any FRAME_ERR of the run is set too, so a read that shows BUSY 0
+       also shows how the run ended.
    * - MODEL_VALID
      - The memories hold a model that UNMIX may use. Set when an extraction
        has formed its model and by LOAD. Cleared by START EXTRACT, by a
@@ -523,7 +527,8 @@ configuration and window writes there end with PSLVERR. An access that needs
 the core and is set up at the third or fourth edge ends with PSLVERR because
 READY is still 0. From the fifth edge on BUSY shows the core, and an access
 that needs the core is served if the core is out of reset. A run that ends
-after an APB reset sets DONE as usual.
+after an APB reset sets DONE as usual. An error that the run met before the
+reset sets no flag and no ERR_CODE, so such a run ends with DONE alone.
 
 These edge counts assume that ``apb_presetn`` changes just after a rising
 edge of ``apb_pclk``. Released at any other time, it can be sampled one edge

@@ -10,10 +10,12 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import engine, unmix  # noqa: E402
-from model.scene import spectra  # noqa: E402
+from model.scene import bright_pixel, conditioned_spectra, outside_mixture, pixel_of, spectra  # noqa: E402
 
 BANDS = 128
 NOISE = 2.0
+SUM_TOLERANCE = 8
+BRIGHT_KINDS = ("flat", "endmember", "mixture")
 
 
 def to_pixels(rows):
@@ -64,6 +66,7 @@ class Case:
         self.outcome = None
         self.keep_gram = False
         self.notes = ""
+        self.kinds = []
 
     def run(self):
         train_beats = []
@@ -126,7 +129,8 @@ def case_workload():
 
 
 def isolated_steps(model, banks, endmembers, rng, counts):
-    """Pixels with one chosen support each: the entries off the support are pushed negative."""
+    """Pixels with one chosen support each: the entries off the support are pushed negative.
+    Only pixels whose every sum-to-one runs along s are taken."""
     p = model.p
     found = {}
     for _ in range(100000):
@@ -141,9 +145,9 @@ def isolated_steps(model, banks, endmembers, rng, counts):
         a /= a.sum()
         pixel = mixture(endmembers, a, rng)
         ab = unmix.project(banks, model.shifts, pixel, p)
-        steps = unmix.active_set(model, ab).steps
-        if steps in counts and steps not in found:
-            found[steps] = pixel
+        result = unmix.active_set(model, ab)
+        if result.steps in counts and result.steps not in found and result.euclidean == 0:
+            found[result.steps] = pixel
     missing = [k for k in counts if k not in found]
     if missing:
         raise RuntimeError("no pixel with %r steps" % missing)
@@ -216,6 +220,132 @@ def host_image(endmembers, lanes=8):
         for i in range(j + 1):
             gram[unmix.tri(i, j)] = int(np.floor(ginv[i, j] * 2.0 ** exponent)) & 0xFFFFFFFF
     return banks, gram
+
+
+def ill_conditioned_model(p, low, high, seed):
+    """A host-written model of p smooth spectra whose condition number lies between low and high."""
+    rng = np.random.default_rng(seed)
+    endmembers, condition = conditioned_spectra(p, low, high, rng)
+    banks, gram = host_image(endmembers)
+    return endmembers, banks, gram, condition
+
+
+def extracted_model(p, seed, low=147.0, high=300.0, count=24):
+    """The engine's own extraction at P = p from a training subset, with a condition number of low to high."""
+    rng = np.random.default_rng(seed)
+    for _ in range(50):
+        train, result = extracted(p, count, rng, 0x5EED0000 + p)
+        condition = float(np.linalg.cond(np.array(result.endm, dtype=float)))
+        if low <= condition <= high:
+            return train, result, condition
+    raise RuntimeError("no extraction with a condition number of %g to %g" % (low, high))
+
+
+def sweep_pixels(endmembers, rng, count):
+    """count pixels of each kind: mixtures outside the simplex, then flat, endmember and mixture bright pixels."""
+    pixels = {"outside": [pixel_of(outside_mixture(endmembers, rng), endmembers, rng) for _ in range(count)]}
+    for kind in BRIGHT_KINDS:
+        pixels[kind] = [bright_pixel(endmembers, rng, kind) for _ in range(count)]
+    return pixels
+
+
+def sum_error(result):
+    """Distance of the output vector from sum-to-one in LSB, zero for the lone survivor."""
+    return 0 if result.lone else sum(result.values) - 0x8000
+
+
+def sum_misses(banks, gram, p, pixels, fallback=False):
+    """The pixels whose abundances miss sum-to-one by more than SUM_TOLERANCE.
+
+    With fallback=False the unit's rule without the Euclidean sum-to-one is applied, so the
+    pixels returned are those that an active-set unit without it gets wrong.
+    """
+    model = unmix.load_model(gram, p)
+    misses = []
+    for pixel in pixels:
+        ab = unmix.project(banks, model.shifts, pixel, p)
+        if abs(sum_error(unmix.active_set(model, ab, fallback))) > SUM_TOLERANCE:
+            misses.append(pixel)
+    return misses
+
+
+def missed_pixels(endmembers, banks, gram, p, rng, per_kind=4, least=8, tries=1200):
+    """Pixels that miss sum-to-one without the Euclidean sum-to-one, up to per_kind of each kind
+    (outside the simplex, flat, endmember, bright mixture), the one with most steps first.
+    None when the model gives fewer than least."""
+    model = unmix.load_model(gram, p)
+    kinds = ("outside",) + BRIGHT_KINDS
+    found = {kind: [] for kind in kinds}
+    for index in range(tries):
+        kind = kinds[index % len(kinds)]
+        if len(found[kind]) == per_kind:
+            continue
+        if kind == "outside":
+            pixel = pixel_of(outside_mixture(endmembers, rng), endmembers, rng)
+        else:
+            pixel = bright_pixel(endmembers, rng, kind)
+        ab = unmix.project(banks, model.shifts, pixel, p)
+        before = unmix.active_set(model, ab, fallback=False)
+        if abs(sum_error(before)) > SUM_TOLERANCE:
+            found[kind].append((before.steps, kind, pixel))
+    chosen = [item for kind in kinds for item in found[kind]]
+    if len(chosen) < least:
+        return None
+    deepest = max(range(len(chosen)), key=lambda i: chosen[i][0])
+    return [chosen[deepest]] + chosen[:deepest] + chosen[deepest + 1:]
+
+
+def sum_case(name, p, low, high, seed, extract=False):
+    """Pixels that miss sum-to-one without the Euclidean sum-to-one, on the first model from seed on
+    that gives enough of them, with ordinary pixels after the first and at the end."""
+    for model_seed in range(seed, seed + 100):
+        rng = np.random.default_rng(model_seed)
+        if extract:
+            case = Case(name, p, "extract", 0x5EED0000 + p, 24)
+            case.train, result, condition = extracted_model(p, model_seed, low, high)
+            endmembers = np.array(result.endm, dtype=float)
+            banks, gram = result.banks, result.gram
+        else:
+            case = Case(name, p, "unmix", 0)
+            endmembers, banks, gram, condition = ill_conditioned_model(p, low, high, model_seed)
+            case.endm = [list(map(int, row)) for row in endmembers]
+            case.banks, case.gram = banks, gram
+        missed = missed_pixels(endmembers, banks, gram, p, rng)
+        if missed is not None:
+            break
+    else:
+        raise RuntimeError("no model gives pixels that miss sum-to-one")
+    ordinary = [pixel_of(rng.dirichlet(np.ones(p)), endmembers, rng) for _ in range(4)]
+    pixels = [pixel for _, _, pixel in missed]
+    case.scene = pixels[:1] + ordinary[:2] + pixels[1:] + ordinary[2:]
+    labels = [kind for _, kind, _ in missed]
+    case.kinds = labels[:1] + ["ordinary"] * 2 + labels[1:] + ["ordinary"] * 2
+    counts = ", ".join("%d %s" % (sum(1 for _, k, _ in missed if k == kind), kind)
+                       for kind in ("outside",) + BRIGHT_KINDS)
+    model = unmix.load_model(gram, p)
+    steps = unmix.active_set(model, unmix.project(banks, model.shifts, pixels[0], p)).steps
+    source = "The engine's own extraction" if extract else "A host-written model"
+    case.notes = ("%s of %d spectra with a condition number of %.0f. %d pixels that miss sum-to-one "
+                  "without the Euclidean sum-to-one (%s), the first with %d steps, then two ordinary "
+                  "pixels after the first and two at the end."
+                  % (source, p, condition, len(missed), counts, steps))
+    return case
+
+
+def case_sum11():
+    return sum_case("sum11", 11, 230.0, 260.0, 2511)
+
+
+def case_sum14():
+    return sum_case("sum14", 14, 280.0, 300.0, 2514)
+
+
+def case_sum9():
+    return sum_case("sum9", 9, 147.0, 170.0, 2509)
+
+
+def case_sum10():
+    return sum_case("sum10", 10, 200.0, 300.0, 2510, extract=True)
 
 
 def case_loaded():
@@ -316,155 +446,6 @@ def case_stress():
     return case
 
 
-# Sum-to-one cases
-
-def sum_miss(values):
-    """How far a vector's Q1.15 entries miss 32768 beyond P/2 + 1 LSB; 0 for a lone survivor."""
-    p = len(values)
-    live = [value for value in values if value]
-    if len(live) == 1 and live[0] == unmix.OUT_MAX:
-        return 0
-    miss = sum(values) - 32768
-    return miss if 2 * abs(miss) > p + 2 else 0
-
-
-KINDS = ["negative", "flat", "endmember", "large", "ordinary"]
-
-
-def drawn_pixel(endmembers, kind, rng):
-    """One scene pixel of a kind: outside the simplex, or bright, or an ordinary mixture."""
-    p = len(endmembers)
-    if kind == "negative":
-        count = int(rng.integers(2, p // 2 + 1))
-        negative = rng.choice(p, size=count, replace=False)
-        a = np.zeros(p)
-        a[negative] = -rng.uniform(0.1, 0.6, size=count)
-        positive = [i for i in range(p) if i not in negative]
-        a[positive] = rng.dirichlet(np.ones(len(positive))) * (1.0 - a.sum())
-        return mixture(endmembers, a, rng)
-    if kind == "flat":
-        return to_pixels([np.full(BANDS, rng.uniform(25000.0, 32000.0)) + rng.normal(0.0, NOISE, size=BANDS)])[0]
-    if kind == "endmember":
-        row = endmembers[rng.integers(p)]
-        return to_pixels([row * rng.uniform(0.85, 1.0) * 32767.0 / np.abs(row).max()
-                          + rng.normal(0.0, NOISE, size=BANDS)])[0]
-    if kind == "large":
-        a = 0.3 * rng.dirichlet(np.ones(p))
-        a[rng.integers(p)] += 0.7
-        mixed = a @ endmembers
-        return to_pixels([mixed * rng.uniform(0.85, 1.0) * 32767.0 / np.abs(mixed).max()
-                          + rng.normal(0.0, NOISE, size=BANDS)])[0]
-    return mixture(endmembers, rng.dirichlet(np.ones(p)), rng)
-
-
-def draw(endmembers, model_seed, kind, index):
-    p = len(endmembers)
-    return drawn_pixel(endmembers, kind, np.random.default_rng([p, model_seed, KINDS.index(kind), index]))
-
-
-def host_endmembers(p, model_seed):
-    return np.rint(spectra(p, np.random.default_rng([p, model_seed])))
-
-
-def extracted_endmembers(p, model_seed, count):
-    """Training subset and the engine's own extraction of it at LANES = 8."""
-    train, _ = training_set(p, count, np.random.default_rng([p, model_seed]))
-    return train, engine.extract(train, p, 0x5EED0000 + p)
-
-
-# Each case: P, the model (a host image, or an extraction of count training pixels), the range of
-# the endmembers' condition number that the search takes, and per pixel kind how many pixels it keeps
-# and the fewest active-set steps that it accepts.
-SUM_SEARCH = {
-    "sum11": (11, "host", 0, (230, 300), {"negative": (3, 9), "large": (2, 0)}),
-    "sum14": (14, "host", 0, (270, 320), {"negative": (3, 12), "endmember": (1, 0)}),
-    "sum12": (12, "host", 0, (200, 240), {"flat": (2, 0), "endmember": (2, 0), "large": (2, 0)}),
-    "sum10": (10, "extract", 20, (230, 300), {"negative": (3, 8)}),
-}
-
-# What search_sum_cases() found: the model seed and the drawn pixels, (kind, index). The cases are
-# written from this table, so a change of the arithmetic changes only their expected vectors.
-SUM_DRAWS = {
-    "sum11": (0, [("negative", 127), ("negative", 133), ("negative", 194), ("large", 0), ("large", 1)]),
-    "sum14": (27, [("negative", 27), ("negative", 39), ("negative", 71), ("endmember", 9)]),
-    "sum12": (7, [("flat", 8), ("flat", 9), ("endmember", 2), ("endmember", 14), ("large", 1), ("large", 3)]),
-    "sum10": (9, [("negative", 179), ("negative", 285), ("negative", 356)]),
-}
-
-ORDINARY = 4
-
-
-def sum_model(name, model_seed):
-    p, source, count, _, _ = SUM_SEARCH[name]
-    if source == "host":
-        endmembers = host_endmembers(p, model_seed)
-        banks, gram = host_image(endmembers)
-        return None, endmembers, banks, gram
-    train, result = extracted_endmembers(p, model_seed, count)
-    if result.status != "ok":
-        return train, None, None, None
-    return train, np.array(result.endm, dtype=float), result.banks, result.gram
-
-
-def search_sum_cases(names=None, seeds=200, draws=400):
-    """Models and pixels on which the model's vectors miss sum-to-one, as SUM_DRAWS lists them."""
-    found = {}
-    for name in names or SUM_SEARCH:
-        p, _, _, (low, high), wanted = SUM_SEARCH[name]
-        for model_seed in range(seeds):
-            _, endmembers, banks, gram = sum_model(name, model_seed)
-            if endmembers is None or not low <= np.linalg.cond(endmembers) <= high:
-                continue
-            model = unmix.load_model(gram, p)
-            picked = []
-            for kind, (count, fewest) in wanted.items():
-                for index in range(draws):
-                    if sum(1 for picked_kind, _ in picked if picked_kind == kind) == count:
-                        break
-                    pixel = draw(endmembers, model_seed, kind, index)
-                    result = unmix.active_set(model, unmix.project(banks, model.shifts, pixel, p))
-                    if result.steps >= fewest and sum_miss(result.values):
-                        picked.append((kind, index))
-            if len(picked) == sum(count for count, _ in wanted.values()):
-                found[name] = (model_seed, picked)
-                break
-        else:
-            raise RuntimeError("no model for %s in %d seeds" % (name, seeds))
-    return found
-
-
-def sum_case(name):
-    p, source, count, _, _ = SUM_SEARCH[name]
-    model_seed, picked = SUM_DRAWS[name]
-    train, endmembers, banks, gram = sum_model(name, model_seed)
-    if source == "host":
-        case = Case(name, p, "unmix", 0)
-        case.endm = [list(map(int, row)) for row in endmembers]
-        case.banks, case.gram = banks, gram
-    else:
-        case = Case(name, p, "extract", 0x5EED0000 + p, count)
-        case.train = train
-    case.scene = [draw(endmembers, model_seed, kind, index) for kind, index in picked]
-    case.scene += [draw(endmembers, model_seed, "ordinary", index) for index in range(ORDINARY)]
-    return case
-
-
-def case_sum11():
-    return sum_case("sum11")
-
-
-def case_sum14():
-    return sum_case("sum14")
-
-
-def case_sum12():
-    return sum_case("sum12")
-
-
-def case_sum10():
-    return sum_case("sum10")
-
-
 # Engine built with more lanes
 
 def lanes_case(lanes, p):
@@ -475,6 +456,7 @@ def lanes_case(lanes, p):
     model = unmix.load_model(result.gram, p)
     picked = select(model, result.banks, endmembers, rng, {0: 5, 1: 2, 2: 1}, lanes=lanes)
     case.scene = [pixel for _, pixel, _ in picked]
+    case.notes = ("An extraction at P = %d with LANES = %d, then scene pixels with 0 to 2 steps." % (p, lanes))
     return case
 
 
@@ -487,7 +469,7 @@ def case_lanes9():
 
 
 CASES = [case_workload, case_p16, case_p1, case_p11, case_loaded, case_rank, case_large, case_singular,
-         case_stress, case_residual, case_sum11, case_sum14, case_sum12, case_sum10, case_lanes10, case_lanes9]
+         case_stress, case_residual, case_sum11, case_sum14, case_sum9, case_sum10, case_lanes10, case_lanes9]
 
 
 def write_words(path, words, digits):
@@ -533,7 +515,7 @@ def write_case(case, root):
 def build(names=None):
     cases = []
     for make in CASES:
-        if names and make.__name__[5:] not in names:
+        if names and make.__name__[len("case_"):] not in names:
             continue
         case = make()
         case.run()
@@ -544,21 +526,13 @@ def build(names=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
-    parser.add_argument("--search", action="store_true",
-                        help="search the sum-to-one cases again and print their SUM_DRAWS, writing nothing")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args()
-    if args.search:
-        for name, (model_seed, picked) in search_sum_cases(args.names or None).items():
-            print("    %r: (%d, %r)," % (name, model_seed, picked))
-        return
     for case in build(args.names):
         config = write_case(case, args.out)
         steps = np.bincount(case.outcome.steps).tolist() if case.outcome.steps else []
-        missed = sum(1 for result in case.outcome.results if sum_miss(result.values))
-        print("%-9s P=%-2d lanes=%-2d status=%-10s train beats=%-6d scene=%-4d expect=%-4d steps=%s off sum-to-one=%d" % (
-            case.name, case.p, case.lanes, case.outcome.status, config[4], config[5], config[6], list(steps),
-            missed))
+        print("%-9s P=%-2d status=%-10s train beats=%-6d scene=%-4d expect=%-4d steps=%s" % (
+            case.name, case.p, case.outcome.status, config[4], config[5], config[6], list(steps)))
 
 
 if __name__ == "__main__":
