@@ -74,11 +74,11 @@
     "plusargs": [
       "+test=workload",
       "+test=p16",
-      "+test=p11",
+      "+test=sum_to_one",
       "+test=large",
       "+test=loaded",
       "+test=stalls +seed=7",
-      "+test=framing",
+      "+test=run_end +seed=4",
       "+test=refused_rank",
       "+test=busy_access +seed=3",
       "+test=core_reset +seed=5",
