@@ -167,6 +167,11 @@ ci-floorplan:
 	$(ORFS) $(RESULTS)/3_place.odb
 	openroad -python flow/check_floorplan.py $(RESULTS)/3_place.odb --chains $(RESULTS)/scan_chains.txt --pending signoff/pending
 
+# The top-level testbench on engines built with 10 and 9 lanes
+.PHONY: lanes
+lanes:
+	bash tests/lanes/run.sh
+
 # No control output unknown after reset, and the bad copy must fail
 ci-fourstate:
 	bash tests/fourstate/run.sh

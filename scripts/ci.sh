@@ -20,7 +20,7 @@ if [ -n "${NUM_CORES:-}" ]; then
   jobs=(-j "$NUM_CORES")
 fi
 
-steps=(model function fourstate flow constraints early floorplan)
+steps=(model function fourstate lanes flow constraints early floorplan)
 rm -f build/ci/*.status build/ci/*.seconds
 
 # The flow's lane is the longest, so the sign-off function checks and the
@@ -31,6 +31,7 @@ rm -f build/ci/*.status build/ci/*.seconds
   step function signoff run signoff/emu_engine.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants --out build/ci/function
   step model python3 -m pytest -q tests
   step fourstate make ci-fourstate
+  step lanes make lanes
 ) &
 function_lane=$!
 step flow make ci-flow
