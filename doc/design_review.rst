@@ -38,8 +38,8 @@ First review of the plan
      - Master copies of s and t are restored, and W reloaded, after any
        pixel that changed them and at every start. s and t are derived from
        W at every load. The first pixel waits for the load.
-     - Bench runs ``p11`` and ``loaded`` (one-step pixel then no-step
-       pixels; a start after a Gram write).
+     - Bench runs ``sum_to_one`` (case ``p11``) and ``loaded`` (one-step
+       pixel then no-step pixels; a start after a Gram write).
    * - DR-03
      - Clipping unconstrained abundances to Q1.15 before sum-to-one gives
        errors of 546 to 1,600 LSB. A scaled lane sum makes training pixels
@@ -48,8 +48,8 @@ First review of the plan
      - Abundances and every intermediate carry integer headroom (Q4.20 at
        the lanes); only the output packer saturates. The tracker compares
        the raw 41-bit sum.
-     - Bench runs ``p11`` (bright pixels) and ``large`` (full-scale
-       training pixels).
+     - Bench runs ``sum_to_one`` (bright pixels of case ``p11``) and
+       ``large`` (full-scale training pixels).
    * - DR-04
      - At P = 16 the first step list leaves out the pivot column scaling,
        the second reciprocal and the second sum-to-one: 46 cycles against
@@ -179,7 +179,7 @@ Second review of the plan
      - A wrong-length pixel is discarded through its tlast and flagged; in
        training it ends extraction with an error, in unmixing it sends no
        vector.
-     - Bench runs ``framing`` and ``core_reset``.
+     - Bench runs ``run_end`` (its framing part) and ``core_reset``.
    * - R2-5
      - An APB reset at the moment the core copies the configuration gives
        the core a mix of old and reset values.
