@@ -376,18 +376,23 @@ shift and capture and is pulsed only with the clocks stopped.
      - registered inside on ``scan_clk3``, 13.5 ns budget against that clock
    * - ``scan_in[15:0]``
      - in
-     - chain c belongs to group c/4, 13.5 ns budget against that group's
-       clock
+     - 13.5 ns budget against the clock of the group of chain c's first
+       flop, as the chain definition gives it
    * - ``scan_out[15:0]``
      - out
-     - as ``scan_in``; held at 0 while ``test_mode`` is 0
+     - 13.5 ns budget against the clock of the group of chain c's last
+       flop, as the chain definition gives it; held at 0 while
+       ``test_mode`` is 0
    * - ``scan_phase``
      - out
      - toggles at every group 0 pulse, so the tester can find the groups;
        held at 0 while ``test_mode`` is 0
 
-There are 16 chains, four in each group, with lengths within 5% of each
-other. The tester sees the groups only through ``scan_phase``. The test
+There are 16 chains with lengths within 5% of each other. ``scan_in[c]`` is
+timed against the group of chain c's first flop and ``scan_out[c]`` against
+that of its last flop, as the chain definition gives them. Chain c lies
+mostly in group c/4, and it may start in the group above or end in the
+group below. The tester sees the groups only through ``scan_phase``. The test
 procedure, with the cycle in which each chain shifts, captures and unloads,
 is given in Scan, section Test procedure.
 

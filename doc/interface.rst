@@ -128,13 +128,13 @@ it, and ``rst_n`` is held high.
    * - ``scan_in``
      - in
      - 16
-     - group c/4 for bit c
+     - group of chain c's first flop, for bit c
      -
      - 13.5 ns
    * - ``scan_out``
      - out
      - 16
-     - group c/4 for bit c
+     - group of chain c's last flop, for bit c
      - 0
      - 13.5 ns
    * - ``scan_en``
@@ -607,7 +607,10 @@ every scan enable and clock-gate test enable. A change of ``scan_en`` takes
 effect from the group 0 pulse after the next group 3 pulse. The flop is held
 at 0 while ``test_mode`` is 0.
 
-There are 16 chains. Chain c belongs to group c/4: ``scan_in[c]`` is
-sampled at that group's pulse and ``scan_out[c]`` changes after it. The
-chain lengths and the order of their flops are given with the scan-inserted
-netlist. In functional mode ``scan_out`` is held at 0.
+There are 16 chains. ``scan_in[c]`` is timed against the group of chain c's
+first flop and ``scan_out[c]`` against that of its last flop, as the chain
+definition gives them. Chain c lies mostly in group c/4, and it may start in
+the group above or end in the group below. ``scan_in[c]`` is sampled at the
+pulse of its group, and ``scan_out[c]`` changes after the pulse of its own.
+The chain lengths and the order of their flops are given with the
+scan-inserted netlist. In functional mode ``scan_out`` is held at 0.

@@ -9,11 +9,13 @@ core periods, one period after the group before it. A shift cycle is the four
 pulses in the order 0, 1, 2, 3 and lasts 33.88 ns. Because no two groups ever
 clock together, the current of a shift step is spread over four core periods.
 
-There are 16 chains, four for each group. Chain c lies mostly in group c/4,
-and may end in the group below it (section `Chains and lockup latches`_). The
-chain definition that goes with the scan-inserted netlist gives, for every
-chain, the order of its cells from ``scan_in[c]`` to ``scan_out[c]`` and the
-group of its first and last flop.
+There are 16 chains. Chain c lies mostly in group c/4, and it may start in
+the group above or end in the group below (section `Chains and lockup
+latches`_). The chain definition that goes with the scan-inserted netlist
+gives, for every chain, the order of its cells from ``scan_in[c]`` to
+``scan_out[c]`` and the group of its first and last flop. ``scan_in[c]`` is
+timed against the group of chain c's first flop and ``scan_out[c]`` against
+that of its last flop, as the chain definition gives them.
 
 Groups
 ------
@@ -43,7 +45,10 @@ The hand-off chain definition of run signoff-10 gives 2,547,
 and the scan scripts are the same at release 1.0, and run signoff-12 has the
 same 10,273 scan flops in 16 chains of 642 or 643 flops. Four chains a group
 would then differ by 6.4%, so the chains are cut across the groups (below)
-and three of them cross a group. On the first placement, before the groups
+and three of them cross a group. Chain 3 starts with 21 flops of group 1,
+chain 8 ends in 78 flops of group 1 and chain 12 in 61 flops of group 2, so
+``scan_in[3]`` is sampled at group 1's pulse, and ``scan_out[8]`` and
+``scan_out[12]`` change after the pulses of groups 1 and 2. On the first placement, before the groups
 were balanced (record Scan on the first placement, RTL 17f27e7), the groups
 held 889, 2,495, 3,837 and 2,508 flops.
 
@@ -128,9 +133,6 @@ placement, cut short::
       lockup 1 scan_lockup_1_327
       flop 0 u_ctrl/ctrl_rel_valid$_DFF_PN0_
       ...
-
-``scan_in[c]`` is timed against the clock of the chain's first flop and
-``scan_out[c]`` against that of its last flop.
 
 Test procedure
 --------------
