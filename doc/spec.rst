@@ -37,8 +37,8 @@ endmember k from 0 to P-1, runs three steps.
 #. Training pass. Ingress takes exactly TRAIN_COUNT good pixels. Lanes 0 and
    1 take the two bands of every beat straight from ingress, so a training
    pixel takes 64 cycles, the line rate. At the end of each pixel the extreme
-   tracker compares the magnitude of the raw 41-bit sum with the best of the
-   pass. A pixel that beats it becomes the candidate by keeping its slot, and
+   tracker compares the absolute value of the raw 41-bit sum with the best of
+   the pass. A pixel that beats it becomes the candidate by keeping its slot, and
    the previous candidate's slot is freed, so no pixel is ever copied.
 #. QR. The candidate slot is copied into the endmember memory as endmember
    k, and the QR factors grow by one column: two sweeps of modified
@@ -328,10 +328,10 @@ Projection array.
   ``shift_we``, ``shift_row`` and ``shift_val``.
 
 Extreme tracker.
-  ``pass_start`` sets the best magnitude to zero and drops the candidate. For
-  each training sum, a bad pixel's slot is released. A sum whose magnitude is
-  strictly greater than the best makes its slot the candidate and releases
-  the previous candidate's slot. Any other slot is released. ``cand_valid``
+  ``pass_start`` sets the best value to zero and drops the candidate. For
+  each training sum, a bad pixel's slot is released. A sum whose absolute
+  value |x| is strictly greater than the best makes its slot the candidate
+  and releases the previous candidate's slot. Any other slot is released. ``cand_valid``
   and ``cand_slot`` show the candidate. A pass that ends with no candidate is
   a rank error.
 
