@@ -111,8 +111,8 @@ First review of the plan
      - At P = 16 the Gram memory has no room for R^-1 beside Ginv, R and the
        scratch area.
      - minor
-     - R is inverted in place and the scratch area doubles as the row
-       buffer.
+     - R is inverted in place. FINAL computes each pseudo-inverse row twice
+       instead of keeping it in a row buffer.
      - Bench run ``p16`` against the model.
    * - DR-12
      - The SRAM read margin with a scan flop's setup is 1.07 ns, not 1.3 ns.

@@ -423,7 +423,8 @@ gram      0 to 135        W, the inverse Gram matrix scaled by a power of two,
                           upper triangle, entry (i, j) with i <= j at
                           j(j+1)/2 + i, signed 32-bit
 gram      136 to 271      R and then R^-1 in place, same packing plus 136
-gram      272 to 399      MGS scratch and row buffer
+gram      272 to 399      MGS scratch, which keeps the residual of the last
+                          DIR or QR
 gram      400 to 415      rs_r for rows 0 to 15, bits 4:0
 ========  ==============  =================================================
 
