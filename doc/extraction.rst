@@ -298,12 +298,15 @@ P   scene  condition  row error  W error    abundance error  16-bit limit
 16  118    794        0.71       3.4e-06    45.0             31.6
 ==  =====  =========  =========  =========  ===============  ============
 
-Of the row error, 0.5 LSB is the final rounding, so the computation adds at
-most 0.21 LSB to the error of the 16-bit format. That error grows with the
-condition number of the endmember matrix, because abundances are differences
-of large projections, and it dominates the abundance error of badly
-conditioned scenes. W is good to about 2^-18
-relative to its largest entry.
+Of the row error, 0.5 LSB is the final rounding, so on these scenes the
+computation adds at most 0.21 LSB to the error of the 16-bit format. On other
+simulated scenes with spectra in the same range the row error reached
+0.99 LSB up to condition 710. On dim scenes, with spectra between 50 and
+1,500, it reached 1.18 LSB below condition 300, and 1.81 LSB in one run. The
+error of the 16-bit format grows with the condition number of the endmember
+matrix, because abundances are differences of large projections, and it
+dominates the abundance error of badly conditioned scenes. W is good to
+about 2^-18 relative to its largest entry.
 
 The unit
 --------

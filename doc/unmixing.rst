@@ -546,3 +546,11 @@ sum-to-one gathers the errors of all P rows into each entry through
 s / (1^T s). The unit itself adds less than one LSB on average. The test
 fails when the engine's mean error passes 16 LSB or its largest 32, or when
 the unit's own largest error passes 16 LSB.
+
+These figures hold for the workload case. On other scenes the error follows
+the 16-bit limit of the rows and grows with the condition number, and no
+bound is given. In 32 simulated scenes of the workload's kind (P = 8,
+condition numbers 78 to 218, two LSB of noise, one pure pixel per
+endmember), the engine's error against FCLS went over a mean of 16 LSB or a
+largest of 32 LSB in 27, with means up to 31.9 LSB and largest errors up to
+48.8 LSB, while the lanes stayed at the 16-bit limit.
