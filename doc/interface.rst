@@ -217,8 +217,10 @@ Framing. A pixel is good when its ``tlast`` comes on beat 63. A pixel whose
 beat 63 is received and discarded up to and including its next ``tlast``. In
 both cases the beat after that ``tlast`` starts a new pixel, the pixel is
 discarded, FRAME_COUNT is incremented and STATUS.FRAME_ERR is set. In a
-training pass a bad pixel also ends the extraction with ERR_CODE 7. In
-unmixing no vector is sent for it. For example, if the source sends 70
+training pass a bad pixel also ends the extraction with ERR_CODE 7. After a
+bad training pixel the engine may take one more pixel, which it discards, and
+which FRAME_COUNT counts only if it is bad too. In unmixing no vector is sent
+for a bad pixel. For example, if the source sends 70
 beats with ``tlast`` on the 70th, all 70 are discarded and the next beat is
 beat 0 of a new pixel.
 
@@ -338,9 +340,10 @@ STATUS fields:
        a START and the end of a run with an error fall in the same
        ``apb_pclk`` cycle, ERR_CODE shows the START's outcome.
    * - DONE
-     - Set when a run ends, whatever ended it, and when a START in flight
-       ends with PSLVERR. The settling of BUSY after an APB reset does not
-       set it.
+     - Set when a run ends, whatever ended it, and when a START that passed
+       its checks with READY 1 ends with PSLVERR because the core was reset
+       while it waited. The settling of BUSY after an APB reset does not set
+       it.
    * - REFUSED
      - Set when a START is refused. ERR_CODE gives the reason.
    * - RANK_ERR
@@ -354,8 +357,10 @@ STATUS fields:
      - Set when READY falls, that is when a core reset is seen.
 
 ``apb_irq`` is high while any STATUS flag is set with its IRQ_ENABLE bit. It
-follows the flags and enables one ``apb_pclk`` cycle later. A flag that is set
-in the same cycle as a write that clears it stays set.
+follows the flags and enables one ``apb_pclk`` cycle later. A write takes
+effect at its setup edge, so ``apb_irq`` shows it from the edge that completes
+the write. A flag that is set in the same cycle as a write that clears it
+stays set.
 
 START checks, in this order: BUSY (code 1), P in 1 to 16 (code 2), and for
 EXTRACT TRAIN_COUNT not zero (code 3) and SEED not zero (code 4), for UNMIX
@@ -455,7 +460,7 @@ FRAME_COUNT ends with PSLVERR.
    * - START
      - checked, then through the core
      - refused (code 1)
-     - checked; if not refused, PSLVERR
+     - checked; if not refused, PSLVERR and no flag
    * - STOP
      - no effect
      - through the core
