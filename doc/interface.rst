@@ -532,8 +532,10 @@ configuration and window writes there end with PSLVERR. An access that needs
 the core and is set up at the third or fourth edge ends with PSLVERR because
 READY is still 0. From the fifth edge on BUSY shows the core, and an access
 that needs the core is served if the core is out of reset. A run that ends
-after an APB reset sets DONE as usual. An error that the run met before the
-reset sets no flag and no ERR_CODE, so such a run ends with DONE alone.
+after an APB reset sets DONE as usual. An error that the core met before the
+reset is not flagged after it and sets no ERR_CODE. When that error ended the
+run (a rank error or a framing error in a training pass), the run's end then
+sets DONE alone, with MODEL_VALID clear.
 
 These edge counts assume that ``apb_presetn`` changes just after a rising
 edge of ``apb_pclk``. Released at any other time, it can be sampled one edge
