@@ -339,15 +339,15 @@ report.
 Clocks and resets
 -----------------
 
-``clk`` (118 MHz, 8.47 ns) and ``apb_pclk`` (40 MHz, 25.0 ns) are
-asynchronous, and the chip needs no phase relation between them. The block
-synchronizes every crossing itself. Both clocks must run throughout each
-reset.
+``clk`` (118 MHz, 8.47 ns) and ``apb_pclk`` (40 MHz, 25.0 ns, or slower)
+are asynchronous, and the chip needs no phase relation between them. The
+block synchronizes every crossing itself. Both clocks must run throughout
+each reset, and ``apb_pclk`` may stop between transfers outside them.
 
 ``rst_n`` and ``apb_presetn`` are active low and asserted asynchronously. The
-block synchronizes their release. The minimum low times are 100 ns for
-``rst_n``, 50 ns for ``apb_presetn`` and 100 ns for both together (Interface
-specification, section Resets). Either reset may be applied alone. While
+block synchronizes their release. The minimum low times are 50 ns for
+``apb_presetn``, and for ``rst_n`` alone or both together the longer of
+100 ns and 4 ``apb_pclk`` periods (Interface specification, section Resets). Either reset may be applied alone. While
 the core is in reset, an APB access that needs the core ends with PSLVERR,
 and software sees the core reset in STATUS.READY and STATUS.CORE_RESET.
 

@@ -478,6 +478,12 @@ end is therefore free, and DONE is set once either way.
 A transfer in progress when the APB reset asserts is abandoned. A transfer
 whose setup phase started during the APB reset ends with PSLVERR after it.
 
+Clocks
+------
+
+``clk`` runs at 118 MHz (8.47 ns). The rules of this specification hold for
+``apb_pclk`` at 40 MHz or slower, at any phase to ``clk``.
+
 Resets
 ------
 
@@ -485,6 +491,10 @@ The two resets are independent. Each is synchronized into its own domain
 (asserted at once, released through two flops) and into the other domain,
 and each clears both ends of every handshake between the domains, so no
 request is ever replayed. Both clocks must run throughout each reset.
+``apb_pclk`` may stop between transfers outside the resets. While it is
+stopped, STATUS and ``apb_irq`` do not follow the core, and they catch up once
+it runs again. FRAME_ERR is then set only if FRAME_COUNT has changed, so it
+stays clear when a multiple of 256 pixels was discarded meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -494,17 +504,17 @@ request is ever replayed. Both clocks must run throughout each reset.
      - minimum low time
      - why
    * - ``rst_n``
-     - 100 ns (4 ``apb_pclk`` periods, 12 ``clk`` periods)
+     - the longer of 100 ns and 4 ``apb_pclk`` periods
      - The APB side sees the core reset through two flops, in at most 3
        ``apb_pclk`` periods, and clears its request in the next. The core's
        request synchronizer stays in reset until then.
    * - ``apb_presetn``
-     - 50 ns (2 ``apb_pclk`` periods)
+     - 50 ns
      - The core sees the APB reset through two flops and clears its end of
        the handshake within 4 ``clk`` periods (34 ns), before the APB side
        leaves reset and samples the core again.
    * - both
-     - 100 ns
+     - as for ``rst_n``
      - the longer of the two, with the same first accesses as below
 
 A core reset alone aborts the run at once. ``s_axis_tready`` and
@@ -580,7 +590,10 @@ Every signal between the domains is one of these.
      - levels
    * - FRAME_COUNT
      - two-flop synchronizer each bit
-     - Gray-coded in the core
+     - Gray-coded in the core. The count can change once a ``clk`` cycle,
+       more than once between two ``apb_pclk`` edges, so a read while bad
+       pixels follow each other closely can be off. It is exact once the
+       count has been stable for three ``apb_pclk`` edges.
    * - each reset into the other domain
      - two-flop synchronizer
      - see `Resets`_
