@@ -79,12 +79,12 @@ Extreme tracking
 Lanes 0 and 1 multiply the bands of every training beat by the 16-bit
 direction entries and accumulate in 40 bits. For a pixel x the tracker sees
 the raw 41-bit sum ``y = sum_m b_2m x_2m + sum_m b_(2m+1) x_(2m+1)`` and
-compares its absolute value |y|, not the mag(y) of Notation. The best value
-starts at 0 for every pass. A pixel becomes the candidate only when its |y|
-is strictly greater than the best so far, so among equal values the first
-pixel wins, a sum and its negation tie, and a pass in which every sum is 0
-has no candidate. |y| is at most 2^37, which is far from the 41-bit limit
-even for full-scale pixels and a full-scale direction.
+compares its absolute value ``|y|``, not the ``mag(y)`` of Notation. The best
+value starts at 0 for every pass. A pixel becomes the candidate only when its
+``|y|`` is strictly greater than the best so far, so among equal values the
+first pixel wins, a sum and its negation tie, and a pass in which every sum is
+0 has no candidate. ``|y|`` is at most 2^37, which is far from the 41-bit
+limit even for full-scale pixels and a full-scale direction.
 
 QR
 --

@@ -328,12 +328,12 @@ Projection array.
   ``shift_we``, ``shift_row`` and ``shift_val``.
 
 Extreme tracker.
-  ``pass_start`` sets the best value to zero and drops the candidate. For
-  each training sum, a bad pixel's slot is released. A sum whose absolute
-  value |x| is strictly greater than the best makes its slot the candidate
-  and releases the previous candidate's slot. Any other slot is released. ``cand_valid``
-  and ``cand_slot`` show the candidate. A pass that ends with no candidate is
-  a rank error.
+  ``pass_start`` sets the best value to zero and drops the candidate. For each
+  training sum, a bad pixel's slot is released. A sum whose absolute value
+  ``|x|`` is strictly greater than the best makes its slot the candidate and
+  releases the previous candidate's slot. Any other slot is released.
+  ``cand_valid`` and ``cand_slot`` show the candidate. A pass that ends with
+  no candidate is a rank error.
 
   The direction source is a 32-bit Galois LFSR shifting right with the mask
   0x80200003 (x^32 + x^22 + x^2 + x + 1). Each step is
