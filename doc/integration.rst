@@ -346,10 +346,11 @@ each reset, and ``apb_pclk`` may stop between transfers outside them.
 
 ``rst_n`` and ``apb_presetn`` are active low and asserted asynchronously. The
 block synchronizes their release. The minimum low times are 50 ns for
-``apb_presetn``, and for ``rst_n`` alone or both together the longer of
-100 ns and 4 ``apb_pclk`` periods (Interface specification, section Resets). Either reset may be applied alone. While
-the core is in reset, an APB access that needs the core ends with PSLVERR,
-and software sees the core reset in STATUS.READY and STATUS.CORE_RESET.
+``apb_presetn``, and for ``rst_n`` alone or both together the longer of 100 ns
+and 4 ``apb_pclk`` periods (Interface specification, section Resets). Either
+reset may be applied alone. While the core is in reset, an APB access that
+needs the core ends with PSLVERR, and software sees the core reset in
+STATUS.READY and STATUS.CORE_RESET.
 
 Test mode hookup
 ----------------

@@ -40,17 +40,17 @@ group  SDC clock         units
                          and 7
 =====  ================  =================================================
 
-The hand-off chain definition of run signoff-10 gives 2,547,
-2,667, 2,551 and 2,508 scan flops to groups 0 to 3, 10,273 in all. The RTL
-and the scan scripts are the same at release 1.0, and run signoff-12 has the
-same 10,273 scan flops in 16 chains of 642 or 643 flops. Four chains a group
-would then differ by 6.4%, so the chains are cut across the groups (below)
-and three of them cross a group. Chain 3 starts with 21 flops of group 1,
-chain 8 ends in 78 flops of group 1 and chain 12 in 61 flops of group 2, so
-``scan_in[3]`` is sampled at group 1's pulse, and ``scan_out[8]`` and
-``scan_out[12]`` change after the pulses of groups 1 and 2. On the first placement, before the groups
-were balanced (record Scan on the first placement, RTL 17f27e7), the groups
-held 889, 2,495, 3,837 and 2,508 flops.
+The hand-off chain definition of run signoff-10 gives 2,547, 2,667, 2,551 and
+2,508 scan flops to groups 0 to 3, 10,273 in all. The RTL and the scan scripts
+are the same at release 1.0, and run signoff-12 has the same 10,273 scan flops
+in 16 chains of 642 or 643 flops. Four chains a group would then differ by
+6.4%, so the chains are cut across the groups (below) and three of them cross
+a group. Chain 3 starts with 21 flops of group 1, chain 8 ends in 78 flops of
+group 1 and chain 12 in 61 flops of group 2, so ``scan_in[3]`` is sampled at
+group 1's pulse, and ``scan_out[8]`` and ``scan_out[12]`` change after the
+pulses of groups 1 and 2. On the first placement, before the groups were
+balanced (record Scan on the first placement, RTL 17f27e7), the groups held
+889, 2,495, 3,837 and 2,508 flops.
 
 Three kinds of flop in ``emu_clkrst`` stay plain flops, because the shift
 itself depends on them:

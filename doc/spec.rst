@@ -38,8 +38,8 @@ endmember k from 0 to P-1, runs three steps.
    1 take the two bands of every beat straight from ingress, so a training
    pixel takes 64 cycles, the line rate. At the end of each pixel the extreme
    tracker compares the absolute value of the raw 41-bit sum with the best of
-   the pass. A pixel that beats it becomes the candidate by keeping its slot, and
-   the previous candidate's slot is freed, so no pixel is ever copied.
+   the pass. A pixel that beats it becomes the candidate by keeping its slot,
+   and the previous candidate's slot is freed, so no pixel is ever copied.
 #. QR. The candidate slot is copied into the endmember memory as endmember
    k, and the QR factors grow by one column: two sweeps of modified
    Gram-Schmidt, r_kk from the reciprocal square root, and q_k into the
