@@ -91,10 +91,11 @@ Worked example
 
 Take P = 8, a model already loaded, a source that sends without gaps and a
 sink that is always ready. Pixel n needs one active-set step and pixel n+1
-none. Cycles count from the cycle in which the first beat of pixel n is taken.
-The cycle numbers were derived by reading the RTL pipelines, and the stream
-unit bench (``tests/stream/run.sh``) confirms the pass of 128 cycles and the
-10 cycles from the read of the last pixel word to the first row.
+none. Cycle 0 is the cycle in which the first beat of pixel n is taken, and an
+event listed in cycle c is registered at the rising edge that ends it. The
+cycles below were measured with ``tests/example/run.sh``, which runs the
+``loaded`` case (pixels 0 and 1) in the top-level testbench with a monitor
+bound into ``emu_engine``.
 
 ============  ================================================================
 cycle         event
@@ -103,37 +104,56 @@ cycle         event
               one cycle after it is taken
 64            ``pix_end``, and slot 0 joins the queue of full slots
 64 to 127     pixel n+1 arrives in slot 1
-66 to 193     the array's pass over pixel n, band b and bank word b in cycle
-              66 + b
+65            the array takes slot 0
+66 to 193     the array's pass over pixel n, band b issued in cycle 66 + b,
+              which reads bank word b in cycle 67 + b
+193           the array takes slot 1 with pixel n's last band
 194           slot 0 is released, and the pass over pixel n+1 starts
 202 to 209    rows 0 to 7 of pixel n reach the active-set unit
-219           sum-to-one and the sign scan are done, one entry is negative
-220 to 257    the active-set step (38 cycles)
-258 to 261    four beats into the output FIFO, the first on ``m_axis_`` at 260
-262 to 310    W is reloaded and s and t are restored (49 cycles)
+220           the sign scan registers the pivot at the end of the cycle, one
+              entry is negative
+221 to 258    the active-set step (38 cycles)
+259           the sign scan has found no negative entry
+260 to 263    the packer issues four beats, and the first is on ``m_axis_``
+              at 263
+264 to 312    W is reloaded and s and t are restored (49 cycles)
+313 to 329    the active-set unit is idle (17 cycles)
 330 to 337    rows 0 to 7 of pixel n+1 reach the active-set unit
+349           no entry of pixel n+1 is negative
+350 to 353    the packer issues pixel n+1's beats, the first on ``m_axis_``
+              at 353
 ============  ================================================================
 
-The handoff costs the array nothing. Pixel n+1 was popped in the cycle of
-pixel n's last band, and its rows reach the active-set unit 23 cycles after
-the unit went idle. A pixel without a step would have left the unit after 22
-cycles, with its first beat on ``m_axis_`` at about 222.
+The handoff costs the array nothing. Pixel n+1 was taken in the cycle of pixel
+n's last band, and its rows reach the active-set unit 17 cycles after the unit
+went idle. Pixel n+1 occupies the unit for 24 cycles, from its first row to
+the packer's last beat, and its first beat leaves 23 cycles after its first
+row. Without its step, pixel n would have given its first beat at 225.
 
 Throughput
 ----------
 
 A pixel's latency, from its first beat to its first abundance beat, is
-64 + 128 ceil(P/LANES) + about 30 cycles, plus 38 cycles for each active-set
-step. At P = 8 without a step that is about 222 cycles, or 1.9 us. This
-figure was derived from the pipelines above, and no run has measured it.
+64 + 128 ceil(P/LANES) + 33 cycles when the active-set unit is free, plus
+38 cycles for each active-set step. At P = 8 that is 225 cycles (1.91 us)
+without a step and 263 with one. The worked example measured the 263 of
+pixel n, and the 225 adds pixel n's 202 cycles to its first row and the 23
+that pixel n+1 took from its first row to its first beat. At P = 16 the
+figure gives 353 cycles, which matches the 297 cycles from
+``s_axis_tlast`` to ``m_axis_tlast`` that the ``p16`` run of the testbench
+measures for its pixel without a step. When LANES does not divide P, the
+last pass hands fewer rows to the unit, and the latency is shorter by the
+number of rows that it lacks. At P = 11 (``tests/example/run.sh p11``) the
+one-step pixel 0 of the ``p11`` case gave its first beat at 386, which is
+64 + 256 + 28 + 38.
 
-The array and the active-set unit overlap, so the sustained rate is set by
-the slower of the two. The array needs 128 ceil(P/LANES) cycles a pixel. The
-unit needs, at P = 8, 24 cycles for a pixel without a step and about 111
-cycles for a pixel with one, the W reload included (Unmixing, section
-Schedule). At the workload, eight endmembers with a quarter of the pixels
-needing one step, the unit's mean is 0.75 x 24 + 0.25 x 111 = 45.75 cycles,
-and its unit bench measured 45 on the ``workload`` case
+The array and the active-set unit overlap, so the sustained rate is set by the
+slower of the two. The array needs 128 ceil(P/LANES) cycles a pixel. The unit
+needs, at P = 8, 24 cycles for a pixel without a step and 111 cycles for a
+pixel with one, the W reload included, as in the worked example (Unmixing,
+section Schedule). At the workload, eight endmembers with a quarter of the
+pixels needing one step, the unit's mean is 0.75 x 24 + 0.25 x 111 = 45.75
+cycles, and its unit bench measured 45 on the ``workload`` case
 (``tests/aset/run.sh workload``, figure ``aset_pixel_cycles``). The array
 therefore sets the rate, and the testbench measured 129 cycles a pixel at the
 ports (``bench_pixel_cycles`` in run signoff-12), 11 cycles (7.9%) inside the
