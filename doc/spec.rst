@@ -489,7 +489,7 @@ mode         case analysis                 clocks
 Because no two groups clock together, the current of a shift step is spread
 over four core periods. ``scan_en`` is registered on ``scan_clk3`` and that
 register drives every scan enable, so the port has a whole group period to
-settle. The 16 chains, four to a group, may cross only into a
+settle. Chain c of the 16 lies mostly in group c/4 and may cross only into a
 lower-numbered group through a lockup latch. The groups, the chains and the
 test procedure are given in Scan, and the port timing in test modes in the
 Interface specification, section Test modes.
