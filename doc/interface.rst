@@ -128,13 +128,13 @@ it, and ``rst_n`` is held high.
    * - ``scan_in``
      - in
      - 16
-     - group c/4 for bit c
+     - group of chain c's first flop, for bit c
      -
      - 13.5 ns
    * - ``scan_out``
      - out
      - 16
-     - group c/4 for bit c
+     - group of chain c's last flop, for bit c
      - 0
      - 13.5 ns
    * - ``scan_en``
@@ -217,8 +217,10 @@ Framing. A pixel is good when its ``tlast`` comes on beat 63. A pixel whose
 beat 63 is received and discarded up to and including its next ``tlast``. In
 both cases the beat after that ``tlast`` starts a new pixel, the pixel is
 discarded, FRAME_COUNT is incremented and STATUS.FRAME_ERR is set. In a
-training pass a bad pixel also ends the extraction with ERR_CODE 7. In
-unmixing no vector is sent for it. For example, if the source sends 70
+training pass a bad pixel also ends the extraction with ERR_CODE 7. After a
+bad training pixel the engine may take one more pixel, which it discards, and
+which FRAME_COUNT counts only if it is bad too. In unmixing no vector is sent
+for a bad pixel. For example, if the source sends 70
 beats with ``tlast`` on the 70th, all 70 are discarded and the next beat is
 beat 0 of a new pixel.
 
@@ -338,9 +340,10 @@ STATUS fields:
        a START and the end of a run with an error fall in the same
        ``apb_pclk`` cycle, ERR_CODE shows the START's outcome.
    * - DONE
-     - Set when a run ends, whatever ended it, and when a START in flight
-       ends with PSLVERR. The settling of BUSY after an APB reset does not
-       set it.
+     - Set when a run ends, whatever ended it, and when a START that passed
+       its checks with READY 1 ends with PSLVERR because the core was reset
+       while it waited. The settling of BUSY after an APB reset does not set
+       it.
    * - REFUSED
      - Set when a START is refused. ERR_CODE gives the reason.
    * - RANK_ERR
@@ -354,8 +357,10 @@ STATUS fields:
      - Set when READY falls, that is when a core reset is seen.
 
 ``apb_irq`` is high while any STATUS flag is set with its IRQ_ENABLE bit. It
-follows the flags and enables one ``apb_pclk`` cycle later. A flag that is set
-in the same cycle as a write that clears it stays set.
+follows the flags and enables one ``apb_pclk`` cycle later. A write takes
+effect at its setup edge, so ``apb_irq`` shows it from the edge that completes
+the write. A flag that is set in the same cycle as a write that clears it
+stays set.
 
 START checks, in this order: BUSY (code 1), P in 1 to 16 (code 2), and for
 EXTRACT TRAIN_COUNT not zero (code 3) and SEED not zero (code 4), for UNMIX
@@ -455,7 +460,7 @@ FRAME_COUNT ends with PSLVERR.
    * - START
      - checked, then through the core
      - refused (code 1)
-     - checked; if not refused, PSLVERR
+     - checked; if not refused, PSLVERR and no flag
    * - STOP
      - no effect
      - through the core
@@ -473,6 +478,12 @@ end is therefore free, and DONE is set once either way.
 A transfer in progress when the APB reset asserts is abandoned. A transfer
 whose setup phase started during the APB reset ends with PSLVERR after it.
 
+Clocks
+------
+
+``clk`` runs at 118 MHz (8.47 ns). The rules of this specification hold for
+``apb_pclk`` at 40 MHz or slower, at any phase to ``clk``.
+
 Resets
 ------
 
@@ -480,6 +491,10 @@ The two resets are independent. Each is synchronized into its own domain
 (asserted at once, released through two flops) and into the other domain,
 and each clears both ends of every handshake between the domains, so no
 request is ever replayed. Both clocks must run throughout each reset.
+``apb_pclk`` may stop between transfers outside the resets. While it is
+stopped, STATUS and ``apb_irq`` do not follow the core, and they catch up once
+it runs again. FRAME_ERR is then set only if FRAME_COUNT has changed, so it
+stays clear when a multiple of 256 pixels was discarded meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -489,17 +504,17 @@ request is ever replayed. Both clocks must run throughout each reset.
      - minimum low time
      - why
    * - ``rst_n``
-     - 100 ns (4 ``apb_pclk`` periods, 12 ``clk`` periods)
+     - the longer of 100 ns and 4 ``apb_pclk`` periods
      - The APB side sees the core reset through two flops, in at most 3
        ``apb_pclk`` periods, and clears its request in the next. The core's
        request synchronizer stays in reset until then.
    * - ``apb_presetn``
-     - 50 ns (2 ``apb_pclk`` periods)
+     - 50 ns
      - The core sees the APB reset through two flops and clears its end of
        the handshake within 4 ``clk`` periods (34 ns), before the APB side
        leaves reset and samples the core again.
    * - both
-     - 100 ns
+     - as for ``rst_n``
      - the longer of the two, with the same first accesses as below
 
 A core reset alone aborts the run at once. ``s_axis_tready`` and
@@ -527,8 +542,10 @@ configuration and window writes there end with PSLVERR. An access that needs
 the core and is set up at the third or fourth edge ends with PSLVERR because
 READY is still 0. From the fifth edge on BUSY shows the core, and an access
 that needs the core is served if the core is out of reset. A run that ends
-after an APB reset sets DONE as usual. An error that the run met before the
-reset sets no flag and no ERR_CODE, so such a run ends with DONE alone.
+after an APB reset sets DONE as usual. An error that the core met before the
+reset is not flagged after it and sets no ERR_CODE. When that error ended the
+run (a rank error or a framing error in a training pass), the run's end then
+sets DONE alone, with MODEL_VALID clear.
 
 These edge counts assume that ``apb_presetn`` changes just after a rising
 edge of ``apb_pclk``. Released at any other time, it can be sampled one edge
@@ -573,7 +590,10 @@ Every signal between the domains is one of these.
      - levels
    * - FRAME_COUNT
      - two-flop synchronizer each bit
-     - Gray-coded in the core
+     - Gray-coded in the core. The count can change once a ``clk`` cycle,
+       more than once between two ``apb_pclk`` edges, so a read while bad
+       pixels follow each other closely can be off. It is exact once the
+       count has been stable for three ``apb_pclk`` edges.
    * - each reset into the other domain
      - two-flop synchronizer
      - see `Resets`_
@@ -607,7 +627,10 @@ every scan enable and clock-gate test enable. A change of ``scan_en`` takes
 effect from the group 0 pulse after the next group 3 pulse. The flop is held
 at 0 while ``test_mode`` is 0.
 
-There are 16 chains. Chain c belongs to group c/4: ``scan_in[c]`` is
-sampled at that group's pulse and ``scan_out[c]`` changes after it. The
-chain lengths and the order of their flops are given with the scan-inserted
-netlist. In functional mode ``scan_out`` is held at 0.
+There are 16 chains. ``scan_in[c]`` is timed against the group of chain c's
+first flop and ``scan_out[c]`` against that of its last flop, as the chain
+definition gives them. Chain c lies mostly in group c/4, and it may start in
+the group above or end in the group below. ``scan_in[c]`` is sampled at the
+pulse of its group, and ``scan_out[c]`` changes after the pulse of its own.
+The chain lengths and the order of their flops are given with the
+scan-inserted netlist. In functional mode ``scan_out`` is held at 0.
