@@ -78,12 +78,13 @@ Extreme tracking
 
 Lanes 0 and 1 multiply the bands of every training beat by the 16-bit
 direction entries and accumulate in 40 bits. For a pixel x the tracker sees
-the raw 41-bit sum ``sum_m b_2m x_2m + sum_m b_(2m+1) x_(2m+1)``. The best
-magnitude starts at 0 for every pass. A pixel becomes the candidate only
-when the magnitude of its sum is strictly greater than the best so far, so
-among equal sums the first pixel wins, and a pass in which every sum is 0
-has no candidate. The magnitude of the sum is at most 2^37, which is far
-from the 41-bit limit even for full-scale pixels and a full-scale direction.
+the raw 41-bit sum ``y = sum_m b_2m x_2m + sum_m b_(2m+1) x_(2m+1)`` and
+compares its absolute value ``|y|``, not the ``mag(y)`` of Notation. The best
+value starts at 0 for every pass. A pixel becomes the candidate only when its
+``|y|`` is strictly greater than the best so far, so among equal values the
+first pixel wins, a sum and its negation tie, and a pass in which every sum is
+0 has no candidate. ``|y|`` is at most 2^37, which is far from the 41-bit
+limit even for full-scale pixels and a full-scale direction.
 
 QR
 --
@@ -297,12 +298,15 @@ P   scene  condition  row error  W error    abundance error  16-bit limit
 16  118    794        0.71       3.4e-06    45.0             31.6
 ==  =====  =========  =========  =========  ===============  ============
 
-Of the row error, 0.5 LSB is the final rounding, so the computation adds at
-most 0.21 LSB to the error of the 16-bit format. That error grows with the
-condition number of the endmember matrix, because abundances are differences
-of large projections, and it dominates the abundance error of badly
-conditioned scenes. W is good to about 2^-18
-relative to its largest entry.
+Of the row error, 0.5 LSB is the final rounding, so on these scenes the
+computation adds at most 0.21 LSB to the error of the 16-bit format. On other
+simulated scenes with spectra in the same range the row error reached
+0.99 LSB up to condition 710. On dim scenes, with spectra between 50 and
+1,500, it reached 1.18 LSB below condition 300, and 1.81 LSB in one run. The
+error of the 16-bit format grows with the condition number of the endmember
+matrix, because abundances are differences of large projections, and it
+dominates the abundance error of badly conditioned scenes. W is good to
+about 2^-18 relative to its largest entry.
 
 The unit
 --------

@@ -339,17 +339,18 @@ report.
 Clocks and resets
 -----------------
 
-``clk`` (118 MHz, 8.47 ns) and ``apb_pclk`` (40 MHz, 25.0 ns) are
-asynchronous, and the chip needs no phase relation between them. The block
-synchronizes every crossing itself. Both clocks must run throughout each
-reset.
+``clk`` (118 MHz, 8.47 ns) and ``apb_pclk`` (40 MHz, 25.0 ns, or slower)
+are asynchronous, and the chip needs no phase relation between them. The
+block synchronizes every crossing itself. Both clocks must run throughout
+each reset, and ``apb_pclk`` may stop between transfers outside them.
 
 ``rst_n`` and ``apb_presetn`` are active low and asserted asynchronously. The
-block synchronizes their release. The minimum low times are 100 ns for
-``rst_n``, 50 ns for ``apb_presetn`` and 100 ns for both together (Interface
-specification, section Resets). Either reset may be applied alone. While
-the core is in reset, an APB access that needs the core ends with PSLVERR,
-and software sees the core reset in STATUS.READY and STATUS.CORE_RESET.
+block synchronizes their release. The minimum low times are 50 ns for
+``apb_presetn``, and for ``rst_n`` alone or both together the longer of 100 ns
+and 4 ``apb_pclk`` periods (Interface specification, section Resets). Either
+reset may be applied alone. While the core is in reset, an APB access that
+needs the core ends with PSLVERR, and software sees the core reset in
+STATUS.READY and STATUS.CORE_RESET.
 
 Test mode hookup
 ----------------
@@ -376,18 +377,23 @@ shift and capture and is pulsed only with the clocks stopped.
      - registered inside on ``scan_clk3``, 13.5 ns budget against that clock
    * - ``scan_in[15:0]``
      - in
-     - chain c belongs to group c/4, 13.5 ns budget against that group's
-       clock
+     - 13.5 ns budget against the clock of the group of chain c's first
+       flop, as the chain definition gives it
    * - ``scan_out[15:0]``
      - out
-     - as ``scan_in``; held at 0 while ``test_mode`` is 0
+     - 13.5 ns budget against the clock of the group of chain c's last
+       flop, as the chain definition gives it; held at 0 while
+       ``test_mode`` is 0
    * - ``scan_phase``
      - out
      - toggles at every group 0 pulse, so the tester can find the groups;
        held at 0 while ``test_mode`` is 0
 
-There are 16 chains, four in each group, with lengths within 5% of each
-other. The tester sees the groups only through ``scan_phase``. The test
+There are 16 chains with lengths within 5% of each other. ``scan_in[c]`` is
+timed against the group of chain c's first flop and ``scan_out[c]`` against
+that of its last flop, as the chain definition gives them. Chain c lies
+mostly in group c/4, and it may start in the group above or end in the
+group below. The tester sees the groups only through ``scan_phase``. The test
 procedure, with the cycle in which each chain shifts, captures and unloads,
 is given in Scan, section Test procedure.
 
