@@ -51,12 +51,13 @@ def candidate(endmembers, rng, negative=0.3, bright=False):
 
 
 class Case:
-    def __init__(self, name, p, mode, seed, train_count=0):
+    def __init__(self, name, p, mode, seed, train_count=0, lanes=8):
         self.name = name
         self.p = p
         self.mode = mode
         self.seed = seed
         self.train_count = train_count
+        self.lanes = lanes
         self.train = []
         self.scene = []
         self.banks = None
@@ -78,7 +79,8 @@ class Case:
         self.train_beats = train_beats
         self.scene_beats = scene_beats
         self.outcome = engine.run(self.p, self.mode, scene_beats, train=train_beats, seed=self.seed,
-                                  train_count=self.train_count, banks=self.banks, gram=self.gram)
+                                  train_count=self.train_count, banks=self.banks, gram=self.gram,
+                                  lanes=self.lanes)
         if self.mode == "extract":
             self.banks = self.outcome.banks
             self.gram = self.outcome.gram
@@ -86,17 +88,17 @@ class Case:
         return self.outcome
 
 
-def extracted(p, count, rng, seed, low=400.0, high=6000.0):
+def extracted(p, count, rng, seed, low=400.0, high=6000.0, lanes=8):
     """A training subset whose extraction picks its p pure pixels."""
     for _ in range(20):
         train, _ = training_set(p, count, rng, low, high)
-        result = engine.extract(train, p, seed)
+        result = engine.extract(train, p, seed, lanes)
         if result.status == "ok":
             return train, result
     raise RuntimeError("no training subset extracted cleanly")
 
 
-def select(model, banks, endmembers, rng, wanted, bright=0.0, negative=0.3):
+def select(model, banks, endmembers, rng, wanted, bright=0.0, negative=0.3, lanes=8):
     """Scene pixels chosen by their step count: wanted maps a count to how many."""
     left = dict(wanted)
     chosen = []
@@ -105,7 +107,7 @@ def select(model, banks, endmembers, rng, wanted, bright=0.0, negative=0.3):
             return chosen
         a = candidate(endmembers, rng, negative, bright=rng.random() < bright)
         pixel = mixture(endmembers, a, rng)
-        ab = unmix.project(banks, model.shifts, pixel, model.p)
+        ab = unmix.project(banks, model.shifts, pixel, model.p, lanes)
         steps = unmix.active_set(model, ab).steps
         if left.get(steps, 0) > 0:
             left[steps] -= 1
@@ -444,8 +446,30 @@ def case_stress():
     return case
 
 
+# Engine built with more lanes
+
+def lanes_case(lanes, p):
+    rng = np.random.default_rng(1200 + lanes)
+    case = Case("lanes%d" % lanes, p, "extract", 0x5EED0000 + 0x100 * lanes + p, 24, lanes)
+    case.train, result = extracted(p, 24, rng, case.seed, lanes=lanes)
+    endmembers = np.array(result.endm, dtype=float)
+    model = unmix.load_model(result.gram, p)
+    picked = select(model, result.banks, endmembers, rng, {0: 5, 1: 2, 2: 1}, lanes=lanes)
+    case.scene = [pixel for _, pixel, _ in picked]
+    case.notes = ("An extraction at P = %d with LANES = %d, then scene pixels with 0 to 2 steps." % (p, lanes))
+    return case
+
+
+def case_lanes10():
+    return lanes_case(10, 16)
+
+
+def case_lanes9():
+    return lanes_case(9, 13)
+
+
 CASES = [case_workload, case_p16, case_p1, case_p11, case_loaded, case_rank, case_large, case_singular,
-         case_stress, case_residual, case_sum11, case_sum14, case_sum9, case_sum10]
+         case_stress, case_residual, case_sum11, case_sum14, case_sum9, case_sum10, case_lanes10, case_lanes9]
 
 
 def write_words(path, words, digits):
@@ -488,9 +512,11 @@ def write_case(case, root):
     return config
 
 
-def build():
+def build(names=None):
     cases = []
     for make in CASES:
+        if names and make.__name__[len("case_"):] not in names:
+            continue
         case = make()
         case.run()
         cases.append(case)
@@ -500,8 +526,9 @@ def build():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args()
-    for case in build():
+    for case in build(args.names):
         config = write_case(case, args.out)
         steps = np.bincount(case.outcome.steps).tolist() if case.outcome.steps else []
         print("%-9s P=%-2d status=%-10s train beats=%-6d scene=%-4d expect=%-4d steps=%s" % (
