@@ -259,7 +259,7 @@ APB address space. Fields not listed read as zero and are ignored on write.
      - ID
      - RO
      - [31:16] 0x454D, [15:8] version 0x01, [7:0] LANES
-     - 0x454D0108
+     - 0x454D01 and LANES (0x454D0108 with 8 lanes)
    * - 0x004
      - CTRL
      - WO

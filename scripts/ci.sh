@@ -24,16 +24,18 @@ steps=(model function fourstate lanes flow constraints early floorplan)
 rm -f build/ci/*.status build/ci/*.seconds
 
 # The flow's lane is the longest, so the sign-off function checks and the
-# short tests run beside it. Once global placement is done, the constraint
+# short tests run beside it, and the builds with 10 and 9 lanes in a lane
+# of their own. Once global placement is done, the constraint
 # checks and the early sign-off run beside the legalization and the
 # floorplan check.
 (
   step function signoff run signoff/emu_engine.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants --out build/ci/function
   step model python3 -m pytest -q tests
   step fourstate make ci-fourstate
-  step lanes make lanes
 ) &
 function_lane=$!
+step lanes make lanes &
+lanes_lane=$!
 step flow make ci-flow
 step constraints make ci-constraints &
 constraints_lane=$!
@@ -43,6 +45,7 @@ step floorplan make ci-floorplan
 wait $constraints_lane
 wait $early_lane
 wait $function_lane
+wait $lanes_lane
 
 passed=0
 failed=0

@@ -27,17 +27,31 @@ mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('de
 counts=("$@")
 [ ${#counts[@]} -gt 0 ] || counts=(10 9)
 failed=0
-for lanes in "${counts[@]}"; do
-  out=build/lanes/$lanes
+
+# The builds run side by side, since each takes minutes of C++ compilation
+build() {
+  local lanes=$1 out=build/lanes/$1
   rm -rf "$out"
   mkdir -p "$out"
 
   # EMU_TB_LANES hands the bench's LANES down to the design
-  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-      -DFUNCTIONAL -DEMU_TB_LANES -GLANES="$lanes" --top-module emu_engine_tb \
-      --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-      -Mdir "$out/obj" -o bench \
-      "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
+  verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    -DFUNCTIONAL -DEMU_TB_LANES -GLANES="$lanes" --top-module emu_engine_tb \
+    --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+    -Mdir "$out/obj" -o bench \
+    "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$out/build.log" 2>&1
+}
+
+pids=()
+for lanes in "${counts[@]}"; do
+  build "$lanes" &
+  pids+=($!)
+done
+
+for index in "${!counts[@]}"; do
+  lanes=${counts[$index]}
+  out=build/lanes/$lanes
+  if ! wait "${pids[$index]}"; then
     tail -n 20 "$out/build.log"
     echo "lanes $lanes: FAIL: the bench does not build (log $out/build.log)"
     failed=1
