@@ -23,9 +23,9 @@ RECIP_SEED = [((1 << 29) + ((1 << 14) + 128 * k + 64) // 2) // ((1 << 14) + 128 
 COUNT_RECIP = [(0, 0)] + [(((1 << (14 + (k - 1).bit_length())) + k // 2) // k, (k - 1).bit_length())
                           for k in range(1, MAX_P + 1)]
 
-# Exponent margins of the metric sum-to-one, D = t_n - b - mu_n (see Unmixing, Sum-to-one)
+# Exponent margin of the metric sum-to-one, D = t_n - b - mu_n (see Unmixing, Sum-to-one)
 MARGIN_SHIFT = -14
-MARGIN_RANGE = -7
+OUT_SUM = 1 << 15
 
 __all__ = [
     "Model",
@@ -35,6 +35,7 @@ __all__ = [
     "active_set",
     "unmix_pixel",
     "pack",
+    "output_words",
     "norm16",
     "recip",
     "tri",
@@ -159,13 +160,13 @@ class Result:
         self.values = []
         self.beats = []
         self.euclidean = 0
+        self.fill = 0
 
 
 def euclidean_needed(t, block, mu_n):
-    """True where the metric sum-to-one could need a negative shift or leave the range of a."""
+    """True where 1^T s <= 0 or the metric sum-to-one could need a negative shift."""
     t_m, t_n = t
-    margin = t_n - block - mu_n
-    return t_m == 0 or margin < MARGIN_SHIFT or (block > 0 and margin < MARGIN_RANGE)
+    return t_m == 0 or t_n - block - mu_n < MARGIN_SHIFT
 
 
 def _sum_to_one(a, s, t, p, active, fallback=True):
@@ -247,19 +248,24 @@ def active_set(model, ab, fallback=True):
         result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
         result.steps += 1
 
-    values = []
-    for i in range(p):
-        if not active[i]:
-            values.append(0)
-        elif result.lone:
-            values.append(OUT_MAX)
-        else:
-            values.append(min(max(roundshift(a[i], OUT_DROP), 0), OUT_MAX))
     result.a = a[:p]
     result.active = active
-    result.values = values
-    result.beats = pack(values)
+    result.values, result.fill = output_words(a[:p], active, result.lone)
+    result.beats = pack(result.values)
     return result
+
+
+def output_words(a, active, lone):
+    """Q1.15 words, and the fill: the largest active word (lowest index on a tie) takes
+    2^15 minus the sum of the rounded words."""
+    p = len(a)
+    if lone:
+        return [OUT_MAX if active[i] else 0 for i in range(p)], 0
+    values = [min(max(roundshift(a[i], OUT_DROP), 0), OUT_MAX) if active[i] else 0 for i in range(p)]
+    largest = max((i for i in range(p) if active[i]), key=lambda i: (values[i], -i))
+    fill = OUT_SUM - sum(values)
+    values[largest] = min(max(values[largest] + fill, 0), OUT_MAX)
+    return values, fill
 
 
 def pack(values):

@@ -3,10 +3,11 @@
 // A start load reads W, the row shifts and W again row by row to form s and t exactly. Each
 // pixel's vector is taken from the lanes, sum-to-one runs on eight multiply-accumulate units,
 // and while an active abundance is negative a 38-cycle step removes the most negative one by a
-// rank-one downdate of W. Where the exponents show that the correction along s could need a
-// negative shift or leave the range of a, sum-to-one spreads the correction evenly over the
-// active entries instead. The packer writes the vector into the output FIFO, and after a pixel
-// that took a step W is read again and s and t come back from their master copies.
+// rank-one downdate of W. Where 1^T s is not positive or the exponents show that the correction
+// along s could need a negative shift, sum-to-one spreads the correction evenly over the active
+// entries instead. The packer rounds the vector, adds 2^15 minus the sum of the active words to
+// the largest of them and writes the vector into the output FIFO. After a pixel that took a
+// step W is read again and s and t come back from their master copies.
 module emu_aset (
   input  logic        clk,
   input  logic        clk_w,
@@ -44,7 +45,8 @@ module emu_aset (
     READY,
     SUM,
     STEP,
-    OUT
+    OUT,
+    TALLY
   } state_t;
 
   localparam logic [2:0] KIND_NONE = 3'd0;
@@ -117,22 +119,17 @@ module emu_aset (
     return value[5:0];
   endfunction
 
-  function automatic logic [15:0] output_value(input logic [23:0] a, input logic keep, input logic lone);
+  // Q1.15 word of an active entry: a rounded to 15 fraction bits and clamped to 0 to 0x7FFF
+  function automatic logic [14:0] output_word(input logic [23:0] a);
     logic signed [19:0] rounded;
     rounded = 20'(($signed({a[23], a}) + 25'sd16) >>> 5);
-    if (!keep) begin
-      return 16'd0;
-    end
-    if (lone) begin
-      return 16'h7FFF;
-    end
     if (rounded < 20'sd0) begin
-      return 16'd0;
+      return 15'd0;
     end
     if (rounded > 20'sd32767) begin
-      return 16'h7FFF;
+      return 15'h7FFF;
     end
-    return rounded[15:0];
+    return rounded[14:0];
   endfunction
 
   state_t state;
@@ -583,12 +580,17 @@ module emu_aset (
           if (continue_step) begin
             next_state = STEP;
           end else begin
-            next_state = OUT;
+            next_state = TALLY;
           end
         end
       end
       STEP: begin
         if (decide & !continue_step) begin
+          next_state = TALLY;
+        end
+      end
+      TALLY: begin
+        if (cycle == 6'd1) begin
           next_state = OUT;
         end
       end
@@ -604,7 +606,7 @@ module emu_aset (
     endcase
   end
 
-  assign state_enter = (next_state != state) & (next_state != OUT) & (next_state != STEP);
+  assign state_enter = (next_state != state) & (next_state != OUT) & (next_state != STEP) & (next_state != TALLY);
 
   // the schedule's controls are decoded from the next state and cycle into registers
 
@@ -1014,10 +1016,10 @@ module emu_aset (
     end
   end
 
-  // Euclidean sum-to-one: with D = t_n - b - mu_n the shift along s is at least D + 14, and
-  // with b > 0 its largest correction is below 2^(16 - D). Below D = -14, below D = -7 with
-  // b > 0, and for 1^T s <= 0 (t = 0) the correction (1^T a - 1) / k goes to each active entry
-  // instead. The inputs settle two cycles before sum-to-one issues, so the choice is registered.
+  // Euclidean sum-to-one: with D = t_n - b - mu_n the shift along s is at least D + 14. Below
+  // D = -14, and for 1^T s <= 0 (t = 0), the correction (1^T a - 1) / k goes to each active
+  // entry instead. The inputs settle two cycles before sum-to-one issues, so the choice is
+  // registered.
   logic [4:0]        active_count;
   logic [14:0]       count_mantissa;
   logic [2:0]        count_exponent;
@@ -1041,7 +1043,7 @@ module emu_aset (
   always_ff @(posedge clk) begin
     count_mantissa <= count_entry[14:0];
     count_exponent <= count_entry[17:15];
-    euclidean <= (t_mantissa == 15'd0) | (margin < -8'sd14) | ((s_block != 6'd0) & (margin < -8'sd7));
+    euclidean <= (t_mantissa == 15'd0) | (margin < -8'sd14);
     euclidean_shift <= clamp_shift(9'sd29 + 9'(count_exponent) - 9'(mu_exponent));
   end
 
@@ -1354,15 +1356,98 @@ module emu_aset (
     .diagonal     (w_diagonal)
   );
 
+  // Output sum: in the first TALLY cycle the words of the active entries are summed in pairs
+  // and their largest (lowest index on a tie) is found in groups of four, and the second
+  // cycle finishes both. The packer gives the largest 2^15 minus the sum. Both cycles load
+  // both stages, so the second stage holds the result of a stable a when OUT begins.
+  logic [15:0][14:0] word;
+  logic [15:0][15:0] key;
+  logic [7:0][15:0]  key_2;
+  logic [7:0][3:0]   index_2;
+  logic [3:0][15:0]  key_4;
+  logic [3:0][3:0]   index_4;
+  logic [7:0][15:0]  total_2;
+  logic [3:0][15:0]  group_key;
+  logic [3:0][3:0]   group_index;
+  logic [7:0][15:0]  pair_total;
+  logic [1:0][15:0]  key_8;
+  logic [1:0][3:0]   index_8;
+  logic [18:0]       tally_total;
+  logic [14:0]       tally_largest;
+  logic [3:0]        tally_index;
+  logic signed [20:0] filled;
+  logic [14:0]       fill;
+  logic              clk_tally;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      word[i] = active[i] ? output_word(a[i]) : 15'd0;
+      key[i] = {active[i], word[i]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      index_2[i] = (key[2 * i + 1] > key[2 * i]) ? 4'(2 * i + 1) : 4'(2 * i);
+      key_2[i] = key[index_2[i]];
+      total_2[i] = 16'(word[2 * i]) + 16'(word[2 * i + 1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      index_4[i] = (key_2[2 * i + 1] > key_2[2 * i]) ? index_2[2 * i + 1] : index_2[2 * i];
+      key_4[i] = (key_2[2 * i + 1] > key_2[2 * i]) ? key_2[2 * i + 1] : key_2[2 * i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      index_8[i] = (group_key[2 * i + 1] > group_key[2 * i]) ? group_index[2 * i + 1] : group_index[2 * i];
+      key_8[i] = (group_key[2 * i + 1] > group_key[2 * i]) ? group_key[2 * i + 1] : group_key[2 * i];
+    end
+  end
+
+  emu_clkgate u_gate_tally (
+    .clk    (clk),
+    .en     (state == TALLY),
+    .test_en(test_en),
+    .gclk   (clk_tally)
+  );
+
+  always_ff @(posedge clk_tally) begin
+    group_key <= key_4;
+    group_index <= index_4;
+    pair_total <= total_2;
+    tally_total <= ((19'(pair_total[0]) + 19'(pair_total[1])) + (19'(pair_total[2]) + 19'(pair_total[3])))
+                 + ((19'(pair_total[4]) + 19'(pair_total[5])) + (19'(pair_total[6]) + 19'(pair_total[7])));
+    if (key_8[1] > key_8[0]) begin
+      tally_index <= index_8[1];
+      tally_largest <= key_8[1][14:0];
+    end else begin
+      tally_index <= index_8[0];
+      tally_largest <= key_8[0][14:0];
+    end
+  end
+
+  assign filled = 21'(tally_largest) + 21'sd32768 - 21'(tally_total);
+  assign fill = (filled < 21'sd0) ? 15'd0 : (filled > 21'sd32767) ? 15'h7FFF : filled[14:0];
+
   // packer and output FIFO
   logic [4:0]  low_index;
   logic [4:0]  high_index;
   logic [31:0] beat_data;
 
+  function automatic logic [15:0] beat_word(input logic [3:0] index, input logic [15:0] keep,
+                                            input logic lone, input logic [3:0] largest,
+                                            input logic [14:0] fill, input logic [15:0][14:0] word);
+    if (!keep[index]) begin
+      return 16'd0;
+    end
+    if (lone) begin
+      return 16'h7FFF;
+    end
+    if (index == largest) begin
+      return {1'b0, fill};
+    end
+    return {1'b0, word[index]};
+  endfunction
+
   assign low_index = {beat, 1'b0};
   assign high_index = {beat, 1'b1};
-  assign beat_data[15:0] = output_value(a[low_index[3:0]], active[low_index[3:0]], lone);
-  assign beat_data[31:16] = output_value(a[high_index[3:0]], active[high_index[3:0]], lone);
+  assign beat_data[15:0] = beat_word(low_index[3:0], active, lone, tally_index, fill, word);
+  assign beat_data[31:16] = beat_word(high_index[3:0], active, lone, tally_index, fill, word);
   assign beat_issue = (state == OUT) & !fifo_almost_full;
 
   // one register between the packer and the FIFO; the FIFO keeps a place for it

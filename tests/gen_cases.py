@@ -252,8 +252,13 @@ def sum_error(result):
     return 0 if result.lone else sum(result.values) - 0x8000
 
 
+def rounded_error(result):
+    """Distance of the rounded words from sum-to-one before the packer fills it, in LSB."""
+    return -result.fill
+
+
 def sum_misses(banks, gram, p, pixels, fallback=False):
-    """The pixels whose abundances miss sum-to-one by more than SUM_TOLERANCE.
+    """The pixels whose rounded abundances miss sum-to-one by more than SUM_TOLERANCE.
 
     With fallback=False the unit's rule without the Euclidean sum-to-one is applied, so the
     pixels returned are those that an active-set unit without it gets wrong.
@@ -262,7 +267,7 @@ def sum_misses(banks, gram, p, pixels, fallback=False):
     misses = []
     for pixel in pixels:
         ab = unmix.project(banks, model.shifts, pixel, p)
-        if abs(sum_error(unmix.active_set(model, ab, fallback))) > SUM_TOLERANCE:
+        if abs(rounded_error(unmix.active_set(model, ab, fallback))) > SUM_TOLERANCE:
             misses.append(pixel)
     return misses
 
@@ -284,7 +289,7 @@ def missed_pixels(endmembers, banks, gram, p, rng, per_kind=4, least=8, tries=12
             pixel = bright_pixel(endmembers, rng, kind)
         ab = unmix.project(banks, model.shifts, pixel, p)
         before = unmix.active_set(model, ab, fallback=False)
-        if abs(sum_error(before)) > SUM_TOLERANCE:
+        if abs(rounded_error(before)) > SUM_TOLERANCE:
             found[kind].append((before.steps, kind, pixel))
     chosen = [item for kind in kinds for item in found[kind]]
     if len(chosen) < least:

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Sum-to-one of the active-set unit on ill-conditioned models, with and without the Euclidean sum-to-one."""
+"""Sum-to-one of the active-set unit on ill-conditioned models, with and without the Euclidean sum-to-one.
+
+A vector misses when its rounded words, before the packer fills the sum, are more than
+SUM_TOLERANCE off; the output column counts vectors whose words leave off the sum."""
 
 import argparse
 import os
@@ -117,26 +120,28 @@ def main():
         rng = np.random.default_rng(int(condition * 1000))
         model = unmix.load_model(gram, p)
         for kind, pixels in gen_cases.sweep_pixels(endmembers, rng, args.pixels).items():
-            row = rows.setdefault((source, kind), [0, 0, 0, 0, 0])
+            row = rows.setdefault((source, kind), [0, 0, 0, 0, 0, 0])
             for pixel in pixels:
                 ab = unmix.project(banks, model.shifts, pixel, p)
                 saturated = max(abs(value) for value in ab) >= (1 << 23) - 1
                 before = unmix.active_set(model, ab, fallback=False)
                 after = unmix.active_set(model, ab)
                 row[0] += 1
-                row[1] += abs(gen_cases.sum_error(before)) > gen_cases.SUM_TOLERANCE
-                row[2] += abs(gen_cases.sum_error(after)) > gen_cases.SUM_TOLERANCE
+                missed = abs(gen_cases.rounded_error(before)) > gen_cases.SUM_TOLERANCE
+                row[1] += missed
+                row[2] += abs(gen_cases.rounded_error(after)) > gen_cases.SUM_TOLERANCE
                 row[3] += after.euclidean > 0
                 row[4] += saturated
-                if args.accuracy and not saturated and abs(gen_cases.sum_error(before)) > gen_cases.SUM_TOLERANCE:
+                row[5] += gen_cases.sum_error(after) != 0
+                if args.accuracy and not saturated and missed:
                     reference = np.clip(np.rint(fcls(endmembers, pixel) * 32768.0), 0, 0x7FFF)
                     errors["before"].append(np.abs(np.array(before.values) - reference).max())
                     errors["after"].append(np.abs(np.array(after.values) - reference).max())
                 if saturated:
-                    worst_saturated = max(worst_saturated, abs(gen_cases.sum_error(after)))
+                    worst_saturated = max(worst_saturated, abs(gen_cases.rounded_error(after)))
                 else:
-                    worst = max(worst, abs(gen_cases.sum_error(after)))
-                if traced < args.trace and abs(gen_cases.sum_error(before)) > gen_cases.SUM_TOLERANCE and before.steps >= 6:
+                    worst = max(worst, abs(gen_cases.rounded_error(after)))
+                if traced < args.trace and missed and before.steps >= 6:
                     traced += 1
                     pivots, sums = unit_sums(model, ab)
                     exact = double_sums(endmembers, gram, p, pivots)
@@ -145,12 +150,12 @@ def main():
                     print("  unit   1^T s: %s" % " ".join("%d" % value for value in sums))
                     print("  double 1^T s: %s" % " ".join("%.0f" % value for value in exact))
 
-    print("source   kind        vectors  missed before  missed after  Euclidean  lanes saturated")
+    print("source   kind        vectors  missed before  missed after  Euclidean  lanes saturated  output off")
     for (source, kind), row in rows.items():
-        print("%-8s %-10s %8d %14d %13d %10d %16d" % ((source, kind) + tuple(row)))
-    total = [sum(row[k] for row in rows.values()) for k in range(5)]
-    print("%-19s %8d %14d %13d %10d %16d" % (("all",) + tuple(total)))
-    print("largest sum error after, in LSB: %d, and %d on vectors whose lane results saturate" % (
+        print("%-8s %-10s %8d %14d %13d %10d %16d %11d" % ((source, kind) + tuple(row)))
+    total = [sum(row[k] for row in rows.values()) for k in range(6)]
+    print("%-19s %8d %14d %13d %10d %16d %11d" % (("all",) + tuple(total)))
+    print("largest sum error of the rounded words after, in LSB: %d, and %d on vectors whose lane results saturate" % (
         worst, worst_saturated))
     if args.accuracy:
         print("largest error against FCLS on the missed vectors without saturated lane results, in LSB")

@@ -158,18 +158,44 @@ def test_count_reciprocal_within_half_a_unit():
 
 
 def test_sum_to_one_along_s_never_needs_a_negative_shift():
-    # every exponent set that keeps the correction along s: S >= 0, and below 2^23 when b > 0
     for t_n in range(1, 40):
         for block in range(0, 9):
             for mu_n in range(0, 30):
                 if unmix.euclidean_needed((1 << 14, t_n), block, mu_n):
                     continue
                 for lam_n in (28, 29, 30):
-                    shift = t_n + 44 - block - lam_n - mu_n
-                    assert shift >= 0
-                    if block > 0:
-                        assert 30 - shift <= 23
+                    assert t_n + 44 - block - lam_n - mu_n >= 0
     assert unmix.euclidean_needed((0, 0), 0, 0)
+    assert not unmix.euclidean_needed((1 << 14, 17), 3, 24)
+
+
+def test_output_words_sum_to_exactly_one():
+    one = 1 << 20
+    a = [one // 3, one // 3, one // 3 + 40, 5 << 20, -200]
+    values, fill = unmix.output_words(a, [True, True, True, False, True], False)
+    assert sum(values) == 0x8000 and values[3] == 0 and values[4] == 0
+    assert values[:3] == [10923, 10923, 10922] and fill == -2
+    # a tie goes to the lowest index
+    values, _ = unmix.output_words([one // 4] * 4, [True] * 4, False)
+    assert values == [0x2000] * 4
+    values, _ = unmix.output_words([one // 4 - 64] * 4, [True] * 4, False)
+    assert values == [0x2006, 0x1FFE, 0x1FFE, 0x1FFE]
+    # only the largest word changes, and it stops at 0x7FFF
+    values, fill = unmix.output_words([one - 4096, 0, 0], [True, True, True], False)
+    assert values == [0x7FFF, 0, 0] and fill == 128
+    assert unmix.output_words([0, 7], [False, True], True) == ([0, 0x7FFF], 0)
+
+
+def test_workload_model_bright_pixel_keeps_the_metric_form(built):
+    # 3.5 times the mean endmember: 1^T a - 1 = 2.5 gives D = -8 with b = 3
+    case = built["workload"]
+    model = unmix.load_model(case.gram, 8)
+    pixel = list(map(int, np.rint(3.5 * np.array(case.endm, dtype=float).mean(0))))
+    ab = unmix.project(case.banks, model.shifts, pixel, 8)
+    result = unmix.active_set(model, ab)
+    assert result.euclidean == 0
+    assert result.a == unmix.active_set(model, ab, fallback=False).a
+    assert result.values == [0, 0, 0, 0, 0x7FFF, 0, 0, 0]
 
 
 @pytest.mark.parametrize("name", ["sum11", "sum14", "sum9", "sum10"])
@@ -178,10 +204,12 @@ def test_sum_cases_meet_sum_to_one_with_the_euclidean_form(built, name):
     model = unmix.load_model(case.gram, case.p)
     missed = 0
     for pixel, result in zip(case.scene, case.outcome.results):
-        assert abs(gen_cases.sum_error(result)) <= gen_cases.SUM_TOLERANCE
+        # the packer's fill moves the largest word by at most 16 LSB on these cases
+        assert gen_cases.sum_error(result) == 0
+        assert abs(gen_cases.rounded_error(result)) <= 2 * gen_cases.SUM_TOLERANCE
         ab = unmix.project(case.banks, model.shifts, pixel, case.p)
         without = unmix.active_set(model, ab, fallback=False)
-        missed += abs(gen_cases.sum_error(without)) > gen_cases.SUM_TOLERANCE
+        missed += abs(gen_cases.rounded_error(without)) > gen_cases.SUM_TOLERANCE
     assert missed >= 8
 
 
@@ -196,7 +224,9 @@ def test_ill_conditioned_models_sum_to_one():
                 ab = unmix.project(banks, model.shifts, pixel, p)
                 for fallback in (True, False):
                     result = unmix.active_set(model, ab, fallback)
-                    missed[fallback] += abs(gen_cases.sum_error(result)) > gen_cases.SUM_TOLERANCE
+                    missed[fallback] += abs(gen_cases.rounded_error(result)) > gen_cases.SUM_TOLERANCE
+                    if fallback:
+                        assert gen_cases.sum_error(result) in (0, -1)
     assert missed[True] == 0
     assert missed[False] > 0
 
