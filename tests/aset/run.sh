@@ -25,6 +25,8 @@ declare -A vectors=(
   [sum10]="--case sum10"
   [random11]="--case sum11 --random 150 --spread 0.3 --seed 10"
   [stress]="--case stress"
+  [bright]="--case host:2:59 --bright 80 --scale 1 16 --seed 21"
+  [bright8]="--case workload --bright 60 --seed 22"
 )
 declare -A plusargs=(
   [loaded]="+ready=100"
@@ -42,8 +44,15 @@ declare -A plusargs=(
   [sum10]="+ready=40 +seed=14"
   [random11]="+ready=70 +seed=15"
   [stress]="+ready=100"
+  [bright]="+second=$out/bright8 +ready=80 +seed=16"
 )
-order=(loaded workload p16 p11 p1 large random16 random8 restart sum11 sum14 sum9 sum10 random11 stress mac pivot)
+
+# runs whose second start takes another run's vectors
+declare -A second=(
+  [restart]=loaded
+  [bright]=bright8
+)
+order=(loaded workload p16 p11 p1 large random16 random8 restart sum11 sum14 sum9 sum10 random11 stress bright mac pivot)
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
@@ -77,8 +86,8 @@ for run in "${runs[@]}"; do
     fi
     continue
   fi
-  if [ "$run" = restart ]; then
-    python3 tests/aset/vectors.py ${vectors[loaded]} --out "$out/loaded" > /dev/null
+  if [ -n "${second[$run]:-}" ]; then
+    python3 tests/aset/vectors.py ${vectors[${second[$run]}]} --out "$out/${second[$run]}" > /dev/null
   fi
   python3 tests/aset/vectors.py ${vectors[$run]} --out "$out/$run" > "$out/$run.vectors.log"
   "$out/obj/aset_tb" +dir="$out/$run" ${plusargs[$run]} > "$out/$run.log" 2>&1 || true

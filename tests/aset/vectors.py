@@ -8,8 +8,11 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+import gen_cases  # noqa: E402
 from model import engine, unmix  # noqa: E402
+from model.scene import spectra  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 
@@ -40,6 +43,41 @@ def case_vectors(name):
     return p, gram, vectors
 
 
+def case_endmembers(name):
+    beats = read_words(os.path.join(CASES, name, "endm.hex"))
+    pixels = engine.pixels_from_beats(beats)
+    return np.array(pixels, dtype=float)
+
+
+def bright_vectors(name, count, seed, low, high):
+    """Mixtures scaled by low to high on a case's model, or on a host model "host:P:SEED" of
+    spectra between 300 and 2,500; the first pixel is 3.5 times the mean endmember, or
+    8.125 (0.7 e0 + 0.3 e1) on a host model."""
+    if name.startswith("host:"):
+        _, p, model_seed = name.split(":")
+        p = int(p)
+        endmembers = np.rint(spectra(p, np.random.default_rng(int(model_seed)), 300.0, 2500.0))
+        banks, gram = gen_cases.host_image(endmembers)
+        first = 8.125 * (0.7 * endmembers[0] + 0.3 * endmembers[1])
+    else:
+        p, gram, _ = case_vectors(name)
+        flat = read_words(os.path.join(CASES, name, "banks.hex"))
+        banks = [flat[256 * lane:256 * (lane + 1)] for lane in range(8)]
+        endmembers = case_endmembers(name)
+        first = 3.5 * endmembers.mean(0)
+    model = unmix.load_model(gram, p)
+    rng = np.random.default_rng(seed)
+    vectors = []
+    pixel = first
+    while len(vectors) < count:
+        pixel = np.clip(np.rint(pixel), -32768, 32767).astype(int).tolist()
+        ab = unmix.project(banks, model.shifts, pixel, p)
+        if max(abs(value) for value in ab) < (1 << 23) - 1:
+            vectors.append(ab)
+        pixel = rng.uniform(low, high) * (rng.dirichlet(np.ones(p)) @ endmembers)
+    return p, gram, vectors
+
+
 def random_vectors(name, count, seed, spread):
     p, gram, _ = case_vectors(name)
     rng = np.random.default_rng(seed)
@@ -58,10 +96,14 @@ def main():
     parser.add_argument("--random", type=int, default=0, help="random vectors on the case's model")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spread", type=float, default=0.3)
+    parser.add_argument("--bright", type=int, default=0, help="scaled mixtures on the case's model")
+    parser.add_argument("--scale", type=float, nargs=2, default=(3.0, 6.0))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    if args.random:
+    if args.bright:
+        p, gram, vectors = bright_vectors(args.case, args.bright, args.seed, *args.scale)
+    elif args.random:
         p, gram, vectors = random_vectors(args.case, args.random, args.seed, args.spread)
     else:
         p, gram, vectors = case_vectors(args.case)
