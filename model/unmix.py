@@ -99,10 +99,14 @@ def recip(x):
     return min(max(y, 0), (1 << 15) - 1), n
 
 
+def mac_wide(base, data, coef, shift):
+    """base - roundshift(data * coef, shift) before saturation."""
+    return (2 * base - ((2 * data * coef) >> shift)) >> 1
+
+
 def mac(base, data, coef, shift, bits):
     """One multiply-accumulate: base - roundshift(data * coef, shift), saturated."""
-    product = data * coef
-    return sat((2 * base - ((2 * product) >> shift)) >> 1, bits)
+    return sat(mac_wide(base, data, coef, shift), bits)
 
 
 class Model:
@@ -160,6 +164,8 @@ class Result:
         self.values = []
         self.beats = []
         self.euclidean = 0
+        self.saturated = 0
+        self.last_saturated = False
         self.fill = 0
 
 
@@ -170,7 +176,8 @@ def euclidean_needed(t, block, mu_n):
 
 
 def _sum_to_one(a, s, t, p, active, fallback=True):
-    """a <- a - s (1^T a - 1) t, or a <- a - u (1^T a - 1) / k over the k active entries."""
+    """a <- a - s (1^T a - 1) t, or a <- a - u (1^T a - 1) / k over the k active entries.
+    Returns whether the Euclidean form was taken and whether an entry of a saturated."""
     mu = sum(a[:p]) - ONE
     mu_m, mu_n = norm16(mu)
     t_m, t_n = t
@@ -180,13 +187,14 @@ def _sum_to_one(a, s, t, p, active, fallback=True):
     if fallback and euclidean_needed(t, block, mu_n):
         count_m, count_n = COUNT_RECIP[sum(active)]
         shift = clamp_shift(29 + count_n - mu_n)
-        for i in range(p):
-            a[i] = mac(a[i], count_m if active[i] else 0, mu_m, shift, A_BITS)
-        return True
-    shift = clamp_shift(t_n + 44 - block - lam_n - mu_n)
-    for i in range(p):
-        a[i] = mac(a[i], s[i] >> block, lam_m, shift, A_BITS)
-    return False
+        wide = [mac_wide(a[i], count_m if active[i] else 0, mu_m, shift) for i in range(p)]
+        euclidean = True
+    else:
+        shift = clamp_shift(t_n + 44 - block - lam_n - mu_n)
+        wide = [mac_wide(a[i], s[i] >> block, lam_m, shift) for i in range(p)]
+        euclidean = False
+    a[:p] = [sat(value, A_BITS) for value in wide]
+    return euclidean, a[:p] != wide
 
 
 def _step(a, s, w, active, p, pivot):
@@ -234,7 +242,9 @@ def active_set(model, ab, fallback=True):
     active = [True] * p
     result = Result()
 
-    result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
+    euclidean, saturated = _sum_to_one(a, s, t, p, active, fallback)
+    result.euclidean += euclidean
+    result.saturated += saturated
     while True:
         if sum(active) == 1:
             result.lone = True
@@ -245,9 +255,12 @@ def active_set(model, ab, fallback=True):
         pivot = min(negative, key=lambda i: (a[i], i))
         result.pivots.append(pivot)
         t = _step(a, s, w, active, p, pivot)
-        result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
+        euclidean, saturated = _sum_to_one(a, s, t, p, active, fallback)
+        result.euclidean += euclidean
+        result.saturated += saturated
         result.steps += 1
 
+    result.last_saturated = saturated
     result.a = a[:p]
     result.active = active
     result.values, result.fill = output_words(a[:p], active, result.lone)

@@ -16,6 +16,7 @@ sys.path.insert(0, HERE)
 
 import gen_cases  # noqa: E402
 from model import unmix  # noqa: E402
+from model.scene import spectra  # noqa: E402
 
 
 def models(count, extractions, seed):
@@ -28,6 +29,29 @@ def models(count, extractions, seed):
     for index in range(extractions):
         _, result, condition = gen_cases.extracted_model(10, seed * 1000 + 500 + index)
         yield "extract", 10, condition, np.array(result.endm, dtype=float), result.banks, result.gram
+
+
+def bright_vectors(models):
+    """Host models of P = 2 to 8 spectra between 300 and 2,500, and their mean endmember, each
+    endmember and three mixtures scaled by 1 to 16, where neither pixel nor lanes saturate."""
+    for p in range(2, 9):
+        for seed in range(models):
+            endmembers = np.rint(spectra(p, np.random.default_rng(seed), 300.0, 2500.0))
+            if np.abs(np.linalg.pinv(endmembers.T)).max() * 2 ** 20 >= 2 ** 15:
+                continue
+            banks, gram = gen_cases.host_image(endmembers)
+            model = unmix.load_model(gram, p)
+            rng = np.random.default_rng(seed)
+            bases = [("mean", endmembers.mean(0))] + [("endmember", row) for row in endmembers]
+            bases += [("mixture", rng.dirichlet(np.ones(p)) @ endmembers) for _ in range(3)]
+            for kind, base in bases:
+                for scale in np.arange(1.0, 16.01, 0.375):
+                    pixel = np.rint(scale * base)
+                    if pixel.max() > 32767:
+                        continue
+                    ab = unmix.project(banks, model.shifts, list(map(int, pixel)), p)
+                    if max(abs(value) for value in ab) < (1 << 23) - 1:
+                        yield "P=%d" % p, kind, model, ab
 
 
 def double_sums(endmembers, gram, p, pivots):
@@ -109,7 +133,12 @@ def main():
     parser.add_argument("--seed", type=int, default=25)
     parser.add_argument("--trace", type=int, default=3, help="missed pixels whose 1^T s is printed step by step")
     parser.add_argument("--accuracy", action="store_true", help="errors against FCLS on the missed pixels")
+    parser.add_argument("--bright", type=int, default=0,
+                        help="instead, bright pixels on this many host models of each P from 2 to 8")
     args = parser.parse_args()
+    if args.bright:
+        bright(args.bright)
+        return
 
     rows = {}
     errors = {"before": [], "after": []}
@@ -120,7 +149,7 @@ def main():
         rng = np.random.default_rng(int(condition * 1000))
         model = unmix.load_model(gram, p)
         for kind, pixels in gen_cases.sweep_pixels(endmembers, rng, args.pixels).items():
-            row = rows.setdefault((source, kind), [0, 0, 0, 0, 0, 0])
+            row = rows.setdefault((source, kind), [0, 0, 0, 0, 0, 0, 0, 0])
             for pixel in pixels:
                 ab = unmix.project(banks, model.shifts, pixel, p)
                 saturated = max(abs(value) for value in ab) >= (1 << 23) - 1
@@ -133,6 +162,8 @@ def main():
                 row[3] += after.euclidean > 0
                 row[4] += saturated
                 row[5] += gen_cases.sum_error(after) != 0
+                row[6] += after.saturated
+                row[7] += after.last_saturated
                 if args.accuracy and not saturated and missed:
                     reference = np.clip(np.rint(fcls(endmembers, pixel) * 32768.0), 0, 0x7FFF)
                     errors["before"].append(np.abs(np.array(before.values) - reference).max())
@@ -150,11 +181,13 @@ def main():
                     print("  unit   1^T s: %s" % " ".join("%d" % value for value in sums))
                     print("  double 1^T s: %s" % " ".join("%.0f" % value for value in exact))
 
-    print("source   kind        vectors  missed before  missed after  Euclidean  lanes saturated  output off")
+    print("source   kind        vectors  missed before  missed after  Euclidean  lanes saturated  output off"
+          "  saturating  last")
     for (source, kind), row in rows.items():
-        print("%-8s %-10s %8d %14d %13d %10d %16d %11d" % ((source, kind) + tuple(row)))
-    total = [sum(row[k] for row in rows.values()) for k in range(6)]
-    print("%-19s %8d %14d %13d %10d %16d %11d" % (("all",) + tuple(total)))
+        print("%-8s %-10s %8d %14d %13d %10d %16d %11d %11d %5d" % ((source, kind) + tuple(row)))
+    total = [sum(row[k] for row in rows.values()) for k in range(8)]
+    print("%-19s %8d %14d %13d %10d %16d %11d %11d %5d" % (("all",) + tuple(total)))
+    print("saturating: sums-to-one after which an entry of a is saturated; last: of them a pixel's last")
     print("largest sum error of the rounded words after, in LSB: %d, and %d on vectors whose lane results saturate" % (
         worst, worst_saturated))
     if args.accuracy:
@@ -162,6 +195,27 @@ def main():
         for name, values in errors.items():
             print("  %-6s %d vectors, median %.0f, mean %.0f, 90th percentile %.0f" % (
                 name, len(values), np.median(values), np.mean(values), np.percentile(values, 90)))
+
+
+def bright(models):
+    """Output sums, the packer's fill and saturating sums-to-one on well-conditioned bright pixels."""
+    rows = {}
+    for source, kind, model, ab in bright_vectors(models):
+        result = unmix.active_set(model, ab)
+        row = rows.setdefault((source, kind), [0, 0, 0, 0, 0, 0, 0])
+        row[0] += 1
+        row[1] += gen_cases.sum_error(result) != 0
+        row[2] = max(row[2], abs(result.fill))
+        row[3] += result.euclidean > 0
+        row[4] += result.steps + 1
+        row[5] += result.saturated
+        row[6] += result.last_saturated
+    print("P    kind         vectors  output off  largest fill  Euclidean  sums-to-one  saturating  last")
+    for (source, kind), row in rows.items():
+        print("%-4s %-10s %9d %11d %13d %10d %12d %11d %5d" % ((source, kind) + tuple(row)))
+    total = [sum(row[k] for row in rows.values()) for k in range(7)]
+    total[2] = max(row[2] for row in rows.values())
+    print("%-15s %9d %11d %13d %10d %12d %11d %5d" % (("all",) + tuple(total)))
 
 
 if __name__ == "__main__":
