@@ -74,8 +74,9 @@ saturated to Q4.20 and handed to the active-set unit one a cycle.
 The active-set unit applies sum-to-one. While an active abundance is negative
 it removes the most negative one by a rank-one downdate of W (one active-set
 step) and applies sum-to-one again over the entries still active. The packer
-clamps the result to Q1.15 and writes ceil(P/2) beats into the output FIFO,
-which drives ``m_axis_``. The unit works on pixel n while the array projects
+rounds the result to Q1.15, adds what the words lack of 32768 to the largest
+of them, and writes ceil(P/2) beats into the output FIFO, which drives
+``m_axis_``. The unit works on pixel n while the array projects
 pixel n+1. After a pixel that took a step, the unit reloads W from the Gram
 memory and restores s and t from their master copies before it takes the next
 vector.
@@ -114,52 +115,54 @@ cycle         event
               entry is negative
 221 to 258    the active-set step (38 cycles)
 259           the sign scan has found no negative entry
-260 to 263    the packer issues four beats, and the first is on ``m_axis_``
-              at 263
-264 to 312    W is reloaded and s and t are restored (49 cycles)
-313 to 329    the active-set unit is idle (17 cycles)
+260 to 261    the packer forms the output sum
+262 to 265    the packer issues four beats, and the first is on ``m_axis_``
+              at 265
+266 to 314    W is reloaded and s and t are restored (49 cycles)
+315 to 329    the active-set unit is idle (15 cycles)
 330 to 337    rows 0 to 7 of pixel n+1 reach the active-set unit
 349           no entry of pixel n+1 is negative
-350 to 353    the packer issues pixel n+1's beats, the first on ``m_axis_``
-              at 353
+350 to 351    the packer forms pixel n+1's output sum
+352 to 355    the packer issues pixel n+1's beats, the first on ``m_axis_``
+              at 355
 ============  ================================================================
 
 The handoff costs the array nothing. Pixel n+1 was taken in the cycle of pixel
-n's last band, and its rows reach the active-set unit 17 cycles after the unit
-went idle. Pixel n+1 occupies the unit for 24 cycles, from its first row to
-the packer's last beat, and its first beat leaves 23 cycles after its first
-row. Without its step, pixel n would have given its first beat at 225.
+n's last band, and its rows reach the active-set unit 15 cycles after the unit
+went idle. Pixel n+1 occupies the unit for 26 cycles, from its first row to
+the packer's last beat, and its first beat leaves 25 cycles after its first
+row. Without its step, pixel n would have given its first beat at 227.
 
 Throughput
 ----------
 
 A pixel's latency, from its first beat to its first abundance beat, is
-64 + 128 ceil(P/LANES) + 33 cycles when the active-set unit is free, plus
-38 cycles for each active-set step. At P = 8 that is 225 cycles (1.91 us)
-without a step and 263 with one. The worked example measured the 263 of
-pixel n, and the 225 adds pixel n's 202 cycles to its first row and the 23
+64 + 128 ceil(P/LANES) + 35 cycles when the active-set unit is free, plus
+38 cycles for each active-set step. At P = 8 that is 227 cycles (1.92 us)
+without a step and 265 with one. The worked example measured the 265 of
+pixel n, and the 227 adds pixel n's 202 cycles to its first row and the 25
 that pixel n+1 took from its first row to its first beat. At P = 16 the
-figure gives 353 cycles, which matches the 297 cycles from
+figure gives 355 cycles, which matches the 299 cycles from
 ``s_axis_tlast`` to ``m_axis_tlast`` that the ``p16`` run of the testbench
 measures for its pixel without a step. When LANES does not divide P, the
 last pass hands fewer rows to the unit, and the latency is shorter by the
 number of rows that it lacks. At P = 11 (``tests/example/run.sh p11``) the
-one-step pixel 0 of the ``p11`` case gave its first beat at 386, which is
-64 + 256 + 28 + 38.
+one-step pixel 0 of the ``p11`` case gave its first beat at 388, which is
+64 + 256 + 30 + 38.
 
 The array and the active-set unit overlap, so the sustained rate is set by the
 slower of the two. The array needs 128 ceil(P/LANES) cycles a pixel. The unit
-needs, at P = 8, 24 cycles for a pixel without a step and 111 cycles for a
+needs, at P = 8, 26 cycles for a pixel without a step and 113 cycles for a
 pixel with one, the W reload included, as in the worked example (Unmixing,
 section Schedule). At the workload, eight endmembers with a quarter of the
-pixels needing one step, the unit's mean is 0.75 x 24 + 0.25 x 111 = 45.75
-cycles, and its unit bench measured 45 on the ``workload`` case
+pixels needing one step, the unit's mean is 0.75 x 26 + 0.25 x 113 = 47.75
+cycles, and its unit bench measured 47 on the ``workload`` case
 (``tests/aset/run.sh workload``, figure ``aset_pixel_cycles``). The array
 therefore sets the rate, and the testbench measured 129 cycles a pixel at the
 ports (``bench_pixel_cycles`` in run signoff-12), 11 cycles (7.9%) inside the
 140-cycle target.
 
-A pixel with two steps takes about 149 cycles in the unit, 21 more than a
+A pixel with two steps takes about 151 cycles in the unit, 23 more than a
 pass. The next pixel's rows then wait in the result registers, and the array
 loses cycles only if the unit is still busy when the pass after that ends. At
 P = 8 a long run of pixels with two or more steps slows the stream to the
@@ -171,13 +174,12 @@ waits in the row register at the unit's input. The unit therefore takes it in
 the first cycle that it is ready, with no pipeline to refill. At P = 16, with
 the pixels sent back to back and ``m_axis_tready`` held high, a pixel that
 follows one with two or more steps gives its ``m_axis_tlast`` exactly
-182 + 38 s cycles after that of the pixel before, where s is its own number
-of steps. The 182 cycles hold the W reload after the stepped pixel (140
-cycles at P = 16), the 16 rows, the sum-to-one and the eight beats. The
-figure was read from the ``p16`` run of the testbench on the RTL of commit
-2982301, in a local build with a print of the gaps added, for each of the
-14 such pixels of the case (s of 0 and of 3 to 15). The testbench checks it
-in that run since commit b08e678.
+184 + 38 s cycles after that of the pixel before, where s is its own number
+of steps. The 184 cycles hold the W reload after the stepped pixel (140
+cycles at P = 16), the 16 rows, the sum-to-one, the two cycles of the output
+sum and the eight beats. The figure was read from the ``p16`` run of the
+testbench on the RTL of commit f425bc3, for each of the 14 such pixels of
+the case (s of 0 and of 3 to 15).
 
 An active-set step takes 38 cycles at every P, against a limit of 40. The
 plan's table counted 35 with three-stage multiply-accumulate units. The fourth

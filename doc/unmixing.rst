@@ -7,7 +7,8 @@ vector a to the active-set unit (``emu_aset``). The unit applies the
 sum-to-one constraint and, while an active abundance is negative, removes the
 most negative one by a rank-one downdate of the inverse Gram matrix W, then
 applies sum-to-one again over the entries still active. The survivors leave
-in Q1.15 on ``m_axis_``.
+in Q1.15 on ``m_axis_``, with words that sum to 32768 apart from the cases
+that `Output`_ gives.
 
 Everything below is integer arithmetic, and the reference model
 ``model/unmix.py`` follows it bit for bit. ``roundshift(x, k)`` is
@@ -126,30 +127,27 @@ a_i                         mac(a_i, s_i >> b, l_m, S), 24 bits
 ==========================  ==============================================
 
 The block shift takes the top 16 bits of s (floor) for the product, so the
-sum-to-one needs one 16x16 pass. The product's error is below
-2^-15 max(abs(s_i)) (1^T a - 1) t, a fraction of an output LSB while 1^T s
-is not far below the largest s_i.
+sum-to-one needs one 16x16 pass. The floor, the 15-bit t and the 16-bit
+mantissas of mu and lambda leave part of the correction undone, and the
+part grows with 1^T a - 1. On host models at P = 2 to 6, bright pixels
+came out of their last sum-to-one with the rounded words up to 27 LSB off
+the sum, so the packer fills the sum (see `Output`_).
 
 On an ill-conditioned model the downdated W and s lose their low bits with
 every step, and 1^T s over the active entries can fall far below the
 largest s_i, or to zero and below, although its exact value is positive.
-The correction along s then needs a negative shift or leaves the range of
-a, and the vector no longer sums to one. The unit sees this coming from the
+The reciprocal then gives t = 0 and the correction is lost, or the shift
+S turns negative and is cut to zero. The unit sees both coming from the
 exponents it already has. With the margin D = t_n - b - mu_n, and because
-abs(s_i >> b) <= 2^15, abs(l_m) <= 2^15 and 28 <= l_n <= 30 whenever mu
-and t are nonzero, the shift is S >= D + 14 and every correction along s
-is below 2^(30 - S) <= 2^(16 - D). The correction goes evenly to the k
-active entries instead, ``a <- a - u (1^T a - 1) / k`` with u the active
-mask, when
+abs(l_m) <= 2^15 and 28 <= l_n <= 30 whenever mu and t are nonzero, the
+shift is S >= D + 14. The correction goes evenly to the k active entries
+instead, ``a <- a - u (1^T a - 1) / k`` with u the active mask, when
 
-- t = 0, that is 1^T s <= 0,
-- D < -14, where S could be negative, or
-- b > 0 and D < -7, where a correction could reach 2^23, the range of a.
+- t = 0, that is 1^T s <= 0, or
+- D < -14, where S could be negative.
 
-With b = 0 the s_i can lie far below 2^15, so the range bound says little
-there and only the sign of S is guarded. The choice is registered in the
-cycle before sum-to-one issues, when t, b and mu_n are already settled, so
-the schedule is the same for both forms.
+The choice is registered in the cycle before sum-to-one issues, when t, b
+and mu_n are already settled, so the schedule is the same for both forms.
 
 ==========================  ==============================================
 step                        computed as
@@ -163,10 +161,22 @@ a_i                         mac(a_i, r_k, mu_m, 29 + n_k - mu_n) for an
 ==========================  ==============================================
 
 The data operand is r_k for an active entry and zero otherwise, and the
-coefficient is mu_m, so the product is (1^T a - 1) / k within 2^-14 of its
-value, as along s. A pixel ends only when no active entry is negative, so
-after its last sum-to-one of either form every active entry lies between 0
-and 1, and the packer's clamp cannot break the sum.
+coefficient is mu_m, so the product is (1^T a - 1) / k to within the
+rounding of r_k and mu_m.
+
+The range of a is not guarded. A bound on the correction from the
+exponents alone, 2^(16 - D), is far above its real size on a
+well-conditioned model. On the ``workload`` model (t = (18774, 17),
+b = 3) the bound passes 2^23 whenever abs(1^T a - 1) >= 2, that is for any
+pixel about three times brighter than the endmembers, while the pixel at
+3.5 times the mean endmember (1^T a - 1 = 2.5) has a largest correction
+of 3.8, well inside the range. A correction that does leave the range
+saturates the entry, and the steps that follow start from the saturated
+value. An entry saturated at -2^23 is negative, so a step always follows
+it. In ``tests/sum_sweep.py`` 4,165 of the 36,879 sums-to-one saturate a,
+and in ``tests/sum_sweep.py --bright 30``, on host models of P = 2 to 8
+with pixels of 1 to 16 times the endmembers, 58,694 of 255,845 do. None of
+them was a pixel's last.
 
 Active-set step
 ---------------
@@ -212,10 +222,30 @@ zero, because their c_i and v_j are zero.
 Output
 ------
 
-Entry i leaves as 0 when it was removed, as 0x7FFF when it is the lone
-survivor, and otherwise as min(max(roundshift(a_i, 5), 0), 0x7FFF). Only
-the packer clamps. Beat k carries entry 2k in bits 15:0 and entry 2k+1 in
-bits 31:16, zero when 2k+1 = P, and ``m_axis_tlast`` is set on beat
+Entry i leaves as 0 when it was removed and as 0x7FFF when it is the lone
+survivor. Otherwise the packer rounds every active entry to a word and
+gives the largest word what the sum lacks:
+
+==========================  ==============================================
+step                        computed as
+==========================  ==============================================
+word w_i                    min(max(roundshift(a_i, 5), 0), 0x7FFF) for an
+                            active i
+fill f                      32768 minus the sum of the active w_i
+largest j                   the active i with the largest w_i, the lowest
+                            index on a tie
+output                      w_j + f, clamped to 0 to 0x7FFF, for j, and
+                            w_i for every other active i
+==========================  ==============================================
+
+The vector then sums to exactly 32768, or to 32767 where w_j + f would pass
+0x7FFF, which happens when one entry holds nearly all of the pixel (226 of
+the 50,440 vectors of ``tests/sum_sweep.py --bright 30``, all of them
+scaled endmembers). The fill is the rounding of the words plus what
+sum-to-one left undone. It reached 8 LSB in ``tests/sum_sweep.py`` and 19
+LSB with ``--bright 30``, so it moves only the largest entry, and by
+little. Beat k carries entry 2k in bits 15:0 and entry 2k+1
+in bits 31:16, zero when 2k+1 = P, and ``m_axis_tlast`` is set on beat
 ceil(P/2)-1.
 
 Schedule
@@ -273,16 +303,21 @@ reads of c_p and s_p.
 
 A pixel whose vector arrives in cycles 0 to P-1 has its first sum-to-one
 issued in cycles P+4 and P+5 and its pivot registered at the end of cycle
-P+10. Each step adds 38 cycles, and the packer then writes ceil(P/2) beats
-into the output FIFO, one a cycle. The FIFO holds four beats besides the
+P+10. Each step adds 38 cycles. The packer then takes two cycles (state
+``TALLY``) for the output sum. In the first the words are summed in pairs
+and their largest is found in groups of four, and in the second both are
+finished, because the 16 words, their sum and the four levels of compares
+do not fit in one period. It then writes ceil(P/2) beats into the output
+FIFO, one a cycle. The FIFO holds four beats besides the
 ``m_axis`` register, which keeps the stream at one beat a cycle while the
 sink is ready. A sink that stalls holds the packer, and with it the next
 pixel. After a pixel that took a step the unit restores s and t and reloads
 W, which takes P(P+1)/2 + 4 cycles plus, for P < 9, 17 - P cycles to shift
 zeros into the unused part of the rings. At P = 8 a pixel without a step
-occupies the unit for 24 cycles and a pixel with one step for about 111,
-both below the lanes' 128, so the unit never holds up the array at the
-workload.
+occupies the unit for 26 cycles and a pixel with one step for 113, from its
+first row to the end of the W reload (the Engine specification, section
+Worked example, gives the cycles). Both are below the lanes' 128, so the
+unit never holds up the array at the workload.
 
 Unit bench
 ----------
@@ -294,7 +329,12 @@ generated case, or random vectors on a case's model, and the row shifts
 forwarded during the start load are checked against the memory. The
 ``sum`` cases hold pixels on ill-conditioned models that miss sum-to-one
 without its Euclidean form, so their runs and ``random11`` fail on an RTL
-without it, and ``stress`` has a model with 1^T s below zero. A run with
+without it, and ``stress`` has a model with 1^T s below zero. The
+``bright`` run takes scaled mixtures on a host model of P = 2 (spectra
+between 300 and 2,500, seed 59), whose rounded words miss the sum by up to
+27 LSB, and then, after a second start, bright pixels on the ``workload``
+model, which a Euclidean form guarded by the range of a spread over every
+entry. A run with
 ``+isolated=1`` sends each vector alone and times it from its first row to
 its last beat, so the difference to a vector without a step, divided by the
 steps, is the step time. An assertion in the unit fails when a removed index
@@ -311,7 +351,7 @@ gives a tie to the higher index fails it.
 run         vectors                           stream               result
 ==========  ================================  ===================  ========
 loaded      40 of ``loaded``                  back to back         pass
-workload    200 of ``workload``               back to back         pass, 45
+workload    200 of ``workload``               back to back         pass, 47
                                                                    cycles a
                                                                    vector
 p16         16 of ``p16``, 1 to 15 steps      one at a time        pass, 38
@@ -332,14 +372,14 @@ sum9        12 of ``sum9``                    gaps, ready 60%      pass
 sum10       12 of ``sum10``                   ready 40%            pass
 random11    150 random on ``sum11``'s model   ready 70%            pass
 stress      10 of ``stress``                  back to back         pass
+bright      80 at 1 to 16 times on a P = 2    ready 80%            pass
+            host model, then 60 at 3 to 6
+            times on ``workload``'s model
 mac         400,000 random operations         every cycle          pass
 pivot       20,000 random vectors             every fourth cycle   pass
 ==========  ================================  ===================  ========
 
-The results are those of ``tests/aset/run.sh`` on the RTL of 4313649. On
-the same RTL every run of the top-level testbench passes in ``signoff run
---only bench``, with 129 cycles a pixel on ``workload`` and 38 cycles a
-step on ``p16``.
+The results are those of ``tests/aset/run.sh`` on the RTL of f425bc3.
 
 Size
 ----
@@ -363,6 +403,7 @@ de17ac0            59,870       800,982         48,741       762,164
 52f8610            45,858       671,625         37,382       629,972
 0c426e5            45,576       668,390         37,153       630,398
 4313649            46,018       673,210         37,465       633,835
+f425bc3            49,464       715,666         41,053       678,071
 =================  ===========  ==============  ===========  ==============
 
 The flip-flops went from 6,147 to 6,135. The flow's hierarchical synthesis,
@@ -386,7 +427,10 @@ RTL. The savings came from:
 The Euclidean sum-to-one (4313649) adds 24 flip-flops (6,159 to 6,183)
 and about 0.7% of area: the count of active entries, its reciprocal table,
 the registered choice and a third input on the data, coefficient and shift
-multiplexers of sum-to-one.
+multiplexers of sum-to-one. The packer's output sum (f425bc3) adds 238
+flip-flops (6,183 to 6,421) and 6.3% of area in the flow mapping: 16
+rounded words instead of two, their adder tree and compare tree, and the
+registers between its two cycles, of which the eight pair sums are 128.
 
 =====================  ======  ==========
 part, alone            cells   flip-flops
@@ -437,6 +481,9 @@ d36f25a    +1.91 ns          +1.56 ns          as for 78668b5
 0c426e5    +1.97 ns          +1.40 ns          as for 78668b5
 4313649    +1.69 ns          +1.28 ns          as for 78668b5; plain mapping,
                                                multiply-accumulate product
+f425bc3    +1.20 ns          +0.77 ns          output sum's first cycle, from a
+                                               into the groups' largest words
+                                               (``group_key``, ``group_index``)
 =========  ================  ================  =====================================
 
 Up to d36f25a only ``clk`` and ``clk_w`` were constrained, which left the
@@ -447,7 +494,13 @@ product register, ``doubled``). The logic of the Euclidean sum-to-one ends
 on paths with more than 4.2 ns of slack and leaves the normalizer's path
 as it was. The same logic written with a two-dimensional table (d873af2)
 gave +1.32 ns and +1.15 ns on the normalizer's path and 46,207 cells, which
-is again ABC's mapping.
+is again ABC's mapping. The output sum's first cycle, rounding and two
+levels of compares from a, is now the worst path in both mappings, and in
+the plain mapping it is 0.23 ns short of the 1.0 ns margin. With the
+largest word found in one cycle it missed by 1.23 ns (flow mapping), and
+with the sums of four in the first cycle the plain mapping gave +0.69 ns
+on them, hence the pair sums. The normalizer's path has +1.45 ns (flow)
+and +1.08 ns (plain) into ``held_exponent``.
 
 ABC maps the same paths differently after small changes elsewhere, so the
 slacks move between runs. The RTL of eacec5a, which differs from 52f8610
@@ -500,22 +553,30 @@ endmembers scaled to full scale and bright mixtures. Over a pixel's steps
 the exact 1^T s of the active entries falls from tens of thousands of units
 of s to below a hundred, while the unit's value drifts from it by up to
 tens of units a step and ends near zero or below. Sum-to-one takes its
-Euclidean form at least once in 1,891 of the vectors, and every vector
-sums to one within 8 LSB (661 would miss without the Euclidean form, with
-sums of up to four times one). Either form leaves up to 2^-14 of its
-correction, about 2 LSB for each unit of 1^T a - 1, because t and r_k have
-15 bits. With ``--seed 26 --models 64 --extractions 8`` (7,200 vectors)
-four flat pixels on one extraction miss by 9 to 11 LSB in this way, their
-last sum-to-one correcting 1^T a - 1 = 5.
+Euclidean form at least once in 1,311 of the vectors. Without that form,
+the rounded words of 661 vectors would miss the sum by more than 8 LSB, up
+to four times one. With it, the rounded words of every vector lie within
+8 LSB of the sum, and the packer's fill makes every output vector sum to
+exactly 32768. With ``--seed 26 --models 64 --extractions 8`` (7,200
+vectors) the rounded words of one vector are 9 LSB off.
 
 The abundances of the 661 pixels stay inaccurate, however. Against a fully
 constrained least-squares solution in double precision, on the 567 of them
 whose lane results do not saturate, the largest error is the full scale
-for the median pixel, and its mean is 23,308 LSB (28,314 without the
+for the median pixel, and its mean is 23,133 LSB (21,254 without the
 Euclidean form), because the drifted W and s pick other pivots, and in
 about one step in eight of the sweep the update of a needs a negative
-shift and is cut. Only wider W and s would mend that. The figures of
-`Accuracy`_ come from the model's test on the generated cases.
+shift and is cut. Only wider W and s would mend that.
+
+Bright pixels are served poorly even on a well-conditioned model. On the
+``workload`` model, 301 pixels of 3 to 6 times the endmembers (3.5 times
+the mean endmember and mixtures) are a mean of 11,352 LSB and a median of
+2,732 LSB off such a solution in their largest entry, as they were before
+the Euclidean form existed, and 268 of their 2,231 sums-to-one saturate
+a. The pixel at 3.5 times the
+mean endmember leaves as the lone survivor that the solution also gives.
+The figures of `Accuracy`_ come from the model's test on the generated
+cases.
 
 Accuracy
 --------
@@ -535,15 +596,16 @@ against                steps  pixels  mean  max
 =====================  =====  ======  ====  ====
 FCLS on the pixel      0      150     11.9  14
 FCLS on the pixel      1      50      14.3  25
-unit in double         0      150     0.09  1
-unit in double         1      50      0.84  3
+unit in double         0      150     0.65  2
+unit in double         1      50      1.12  3
 =====================  =====  ======  ====  ====
 
 Errors are the largest over the P abundances of each pixel, in LSB of
 Q1.15, and the mean is over pixels. The engine's error is set by the lanes.
 Their 16-bit rows put about five LSB into the unconstrained abundances, and
 sum-to-one gathers the errors of all P rows into each entry through
-s / (1^T s). The unit itself adds less than one LSB on average. The test
+s / (1^T s). The unit itself adds about one LSB on average, most of it the
+packer's fill, which the reference, rounded entry by entry, leaves out. The test
 fails when the engine's mean error passes 16 LSB or its largest 32, or when
 the unit's own largest error passes 16 LSB.
 
