@@ -242,9 +242,9 @@ The vector then sums to exactly 32768, or to 32767 where w_j + f would pass
 0x7FFF, which happens when one entry holds nearly all of the pixel (226 of
 the 50,440 vectors of ``tests/sum_sweep.py --bright 30``, all of them
 scaled endmembers). The fill is the rounding of the words plus what
-sum-to-one left undone. It reached 8 LSB in ``tests/sum_sweep.py`` and 19
-LSB with ``--bright 30``, so it moves only the largest entry, and by
-little. Beat k carries entry 2k in bits 15:0 and entry 2k+1
+sum-to-one left undone. It reached 8 LSB in ``tests/sum_sweep.py``, 19
+LSB with ``--bright 30`` and 35 LSB on the unit bench's ``bright`` run, so
+it moves only the largest entry, and by little. Beat k carries entry 2k in bits 15:0 and entry 2k+1
 in bits 31:16, zero when 2k+1 = P, and ``m_axis_tlast`` is set on beat
 ceil(P/2)-1.
 
@@ -334,7 +334,12 @@ without it, and ``stress`` has a model with 1^T s below zero. The
 between 300 and 2,500, seed 59), whose rounded words miss the sum by up to
 27 LSB, and then, after a second start, bright pixels on the ``workload``
 model, which a Euclidean form guarded by the range of a spread over every
-entry. A run with
+entry. The ``edges`` run holds vectors on ``p16``'s model that sum to one
+within a few units, so that sum-to-one leaves them almost as they are:
+equal shares over random sets of entries, whose words tie for the largest
+while the fill is not zero, and one entry near one, whose fill would pass
+0x7FFF. A packer that gives a tie to the higher index at any level of its
+compare tree, or lets the fill pass 0x7FFF, fails it. A run with
 ``+isolated=1`` sends each vector alone and times it from its first row to
 its last beat, so the difference to a vector without a step, divided by the
 steps, is the step time. An assertion in the unit fails when a removed index
@@ -375,6 +380,8 @@ stress      10 of ``stress``                  back to back         pass
 bright      80 at 1 to 16 times on a P = 2    ready 80%            pass
             host model, then 60 at 3 to 6
             times on ``workload``'s model
+edges       60 on ``p16``'s model, ties and   gaps, ready 90%      pass
+            fills at 0x7FFF
 mac         400,000 random operations         every cycle          pass
 pivot       20,000 random vectors             every fourth cycle   pass
 ==========  ================================  ===================  ========

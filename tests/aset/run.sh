@@ -27,6 +27,7 @@ declare -A vectors=(
   [stress]="--case stress"
   [bright]="--case host:2:59 --bright 80 --scale 1 16 --seed 21"
   [bright8]="--case workload --bright 60 --seed 22"
+  [edges]="--case p16 --edges 60 --seed 31"
 )
 declare -A plusargs=(
   [loaded]="+ready=100"
@@ -45,6 +46,7 @@ declare -A plusargs=(
   [random11]="+ready=70 +seed=15"
   [stress]="+ready=100"
   [bright]="+second=$out/bright8 +ready=80 +seed=16"
+  [edges]="+ready=90 +gap=1 +seed=17"
 )
 
 # runs whose second start takes another run's vectors
@@ -52,7 +54,7 @@ declare -A second=(
   [restart]=loaded
   [bright]=bright8
 )
-order=(loaded workload p16 p11 p1 large random16 random8 restart sum11 sum14 sum9 sum10 random11 stress bright mac pivot)
+order=(loaded workload p16 p11 p1 large random16 random8 restart sum11 sum14 sum9 sum10 random11 stress bright edges mac pivot)
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then

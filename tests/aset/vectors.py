@@ -78,6 +78,31 @@ def bright_vectors(name, count, seed, low, high):
     return p, gram, vectors
 
 
+def edge_vectors(name, count, seed):
+    """Vectors that sum to one within a few units, so that sum-to-one leaves them nearly as
+    they are: equal shares of one over a random set of entries, whose words tie for the
+    largest, and one entry near one, whose word the fill would take past 0x7FFF. Only those
+    whose output has a tie with a nonzero fill, or stops at 0x7FFF, are kept."""
+    p, gram, _ = case_vectors(name)
+    model = unmix.load_model(gram, p)
+    rng = np.random.default_rng(seed)
+    vectors = []
+    while len(vectors) < count:
+        a = [0] * p
+        if len(vectors) % 2:
+            a[int(rng.integers(p))] = (1 << 20) - int(rng.integers(0, 24))
+        else:
+            share = rng.choice(p, size=int(rng.integers(2, p + 1)), replace=False)
+            for i in share:
+                a[int(i)] = ((1 << 20) + int(rng.integers(-8, 9))) // len(share)
+        result = unmix.active_set(model, a)
+        rounded = [min(max(unmix.roundshift(x, 5), 0), 0x7FFF) for x, keep in zip(result.a, result.active) if keep]
+        tie = result.fill != 0 and rounded.count(max(rounded)) > 1
+        if not result.lone and (tie or sum(result.values) == 0x7FFF):
+            vectors.append(a)
+    return p, gram, vectors
+
+
 def random_vectors(name, count, seed, spread):
     p, gram, _ = case_vectors(name)
     rng = np.random.default_rng(seed)
@@ -98,10 +123,13 @@ def main():
     parser.add_argument("--spread", type=float, default=0.3)
     parser.add_argument("--bright", type=int, default=0, help="scaled mixtures on the case's model")
     parser.add_argument("--scale", type=float, nargs=2, default=(3.0, 6.0))
+    parser.add_argument("--edges", type=int, default=0, help="ties and 0x7FFF fills on the case's model")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    if args.bright:
+    if args.edges:
+        p, gram, vectors = edge_vectors(args.case, args.edges, args.seed)
+    elif args.bright:
         p, gram, vectors = bright_vectors(args.case, args.bright, args.seed, *args.scale)
     elif args.random:
         p, gram, vectors = random_vectors(args.case, args.random, args.seed, args.spread)
