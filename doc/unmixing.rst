@@ -244,9 +244,10 @@ the 50,440 vectors of ``tests/sum_sweep.py --bright 30``, all of them
 scaled endmembers). The fill is the rounding of the words plus what
 sum-to-one left undone. It reached 8 LSB in ``tests/sum_sweep.py``, 19
 LSB with ``--bright 30`` and 35 LSB on the unit bench's ``bright`` run, so
-it moves only the largest entry, and by little. Beat k carries entry 2k in bits 15:0 and entry 2k+1
-in bits 31:16, zero when 2k+1 = P, and ``m_axis_tlast`` is set on beat
-ceil(P/2)-1.
+it moves only the largest entry, and by little.
+
+Beat k carries entry 2k in bits 15:0 and entry 2k+1 in bits 31:16, zero
+when 2k+1 = P, and ``m_axis_tlast`` is set on beat ceil(P/2)-1.
 
 Schedule
 --------
