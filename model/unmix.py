@@ -23,9 +23,9 @@ RECIP_SEED = [((1 << 29) + ((1 << 14) + 128 * k + 64) // 2) // ((1 << 14) + 128 
 COUNT_RECIP = [(0, 0)] + [(((1 << (14 + (k - 1).bit_length())) + k // 2) // k, (k - 1).bit_length())
                           for k in range(1, MAX_P + 1)]
 
-# Exponent margins of the metric sum-to-one, D = t_n - b - mu_n (see Unmixing, Sum-to-one)
+# Exponent margin of the metric sum-to-one, D = t_n - b - mu_n (see Unmixing, Sum-to-one)
 MARGIN_SHIFT = -14
-MARGIN_RANGE = -7
+OUT_SUM = 1 << 15
 
 __all__ = [
     "Model",
@@ -35,6 +35,7 @@ __all__ = [
     "active_set",
     "unmix_pixel",
     "pack",
+    "output_words",
     "norm16",
     "recip",
     "tri",
@@ -98,10 +99,14 @@ def recip(x):
     return min(max(y, 0), (1 << 15) - 1), n
 
 
+def mac_wide(base, data, coef, shift):
+    """base - roundshift(data * coef, shift) before saturation."""
+    return (2 * base - ((2 * data * coef) >> shift)) >> 1
+
+
 def mac(base, data, coef, shift, bits):
     """One multiply-accumulate: base - roundshift(data * coef, shift), saturated."""
-    product = data * coef
-    return sat((2 * base - ((2 * product) >> shift)) >> 1, bits)
+    return sat(mac_wide(base, data, coef, shift), bits)
 
 
 class Model:
@@ -159,17 +164,20 @@ class Result:
         self.values = []
         self.beats = []
         self.euclidean = 0
+        self.saturated = 0
+        self.last_saturated = False
+        self.fill = 0
 
 
 def euclidean_needed(t, block, mu_n):
-    """True where the metric sum-to-one could need a negative shift or leave the range of a."""
+    """True where 1^T s <= 0 or the metric sum-to-one could need a negative shift."""
     t_m, t_n = t
-    margin = t_n - block - mu_n
-    return t_m == 0 or margin < MARGIN_SHIFT or (block > 0 and margin < MARGIN_RANGE)
+    return t_m == 0 or t_n - block - mu_n < MARGIN_SHIFT
 
 
 def _sum_to_one(a, s, t, p, active, fallback=True):
-    """a <- a - s (1^T a - 1) t, or a <- a - u (1^T a - 1) / k over the k active entries."""
+    """a <- a - s (1^T a - 1) t, or a <- a - u (1^T a - 1) / k over the k active entries.
+    Returns whether the Euclidean form was taken and whether an entry of a saturated."""
     mu = sum(a[:p]) - ONE
     mu_m, mu_n = norm16(mu)
     t_m, t_n = t
@@ -179,13 +187,14 @@ def _sum_to_one(a, s, t, p, active, fallback=True):
     if fallback and euclidean_needed(t, block, mu_n):
         count_m, count_n = COUNT_RECIP[sum(active)]
         shift = clamp_shift(29 + count_n - mu_n)
-        for i in range(p):
-            a[i] = mac(a[i], count_m if active[i] else 0, mu_m, shift, A_BITS)
-        return True
-    shift = clamp_shift(t_n + 44 - block - lam_n - mu_n)
-    for i in range(p):
-        a[i] = mac(a[i], s[i] >> block, lam_m, shift, A_BITS)
-    return False
+        wide = [mac_wide(a[i], count_m if active[i] else 0, mu_m, shift) for i in range(p)]
+        euclidean = True
+    else:
+        shift = clamp_shift(t_n + 44 - block - lam_n - mu_n)
+        wide = [mac_wide(a[i], s[i] >> block, lam_m, shift) for i in range(p)]
+        euclidean = False
+    a[:p] = [sat(value, A_BITS) for value in wide]
+    return euclidean, a[:p] != wide
 
 
 def _step(a, s, w, active, p, pivot):
@@ -233,7 +242,9 @@ def active_set(model, ab, fallback=True):
     active = [True] * p
     result = Result()
 
-    result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
+    euclidean, saturated = _sum_to_one(a, s, t, p, active, fallback)
+    result.euclidean += euclidean
+    result.saturated += saturated
     while True:
         if sum(active) == 1:
             result.lone = True
@@ -244,22 +255,30 @@ def active_set(model, ab, fallback=True):
         pivot = min(negative, key=lambda i: (a[i], i))
         result.pivots.append(pivot)
         t = _step(a, s, w, active, p, pivot)
-        result.euclidean += _sum_to_one(a, s, t, p, active, fallback)
+        euclidean, saturated = _sum_to_one(a, s, t, p, active, fallback)
+        result.euclidean += euclidean
+        result.saturated += saturated
         result.steps += 1
 
-    values = []
-    for i in range(p):
-        if not active[i]:
-            values.append(0)
-        elif result.lone:
-            values.append(OUT_MAX)
-        else:
-            values.append(min(max(roundshift(a[i], OUT_DROP), 0), OUT_MAX))
+    result.last_saturated = saturated
     result.a = a[:p]
     result.active = active
-    result.values = values
-    result.beats = pack(values)
+    result.values, result.fill = output_words(a[:p], active, result.lone)
+    result.beats = pack(result.values)
     return result
+
+
+def output_words(a, active, lone):
+    """Q1.15 words, and the fill: the largest active word (lowest index on a tie) takes
+    2^15 minus the sum of the rounded words."""
+    p = len(a)
+    if lone:
+        return [OUT_MAX if active[i] else 0 for i in range(p)], 0
+    values = [min(max(roundshift(a[i], OUT_DROP), 0), OUT_MAX) if active[i] else 0 for i in range(p)]
+    largest = max((i for i in range(p) if active[i]), key=lambda i: (values[i], -i))
+    fill = OUT_SUM - sum(values)
+    values[largest] = min(max(values[largest] + fill, 0), OUT_MAX)
+    return values, fill
 
 
 def pack(values):
