@@ -407,3 +407,62 @@ not run in the review.
      - ``tests/floorplan/bad_inputs.py`` case ``copy_on_other_enable``
        (fails as it must on c8's tree step); layout check, chains and scan
        simulation pass on the rehearsal's database.
+
+Review of the sum-to-one mend
+-----------------------------
+
+The active-set unit lost sum-to-one on ill-conditioned models and bright
+pixels, and its mend changes the unit's arithmetic, so the mend was
+reviewed in the same way, on the bit-exact model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SM-1
+     - A host model of P = 11 at condition 246 and a pixel that needs
+       nine steps: the downdated 16-bit W and 24-bit s drift, 1^T s falls
+       to -32 at the last step, its reciprocal is zero and the vector sums
+       to 54,704. Where 1^T s stays positive but small, the shift along s
+       would be negative and is clamped to zero.
+     - serious
+     - Sum-to-one takes the Euclidean form, the correction spread evenly
+       over the active entries, when t = 0 or D < -14 (Unmixing,
+       Sum-to-one).
+     - Unit bench runs ``sum9``, ``sum10``, ``sum11``, ``sum14``;
+       top-level run ``sum_to_one``; ``tests/sum_sweep.py``.
+   * - SM-2
+     - The first form of the mend also took the Euclidean form where a
+       correction could reach the range of a (b > 0 and D < -7). On the
+       workload's model a pixel 3.5 times the mean endmember, which
+       fully constrained least squares gives as one endmember at
+       0x7FFF, came out spread over all eight entries.
+     - serious
+     - That clause is dropped. A pass that saturates a leaves a negative
+       entry at -2^23, so a step always follows it, and on the sweeps
+       none was a pixel's last.
+     - Unit bench run ``bright``; ``tests/review/sum_faults.py`` (in
+       ``pytest``); ``tests/sum_sweep.py --bright``.
+   * - SM-3
+     - Both forms leave a fraction of their correction, so the error
+       grows with 1^T a - 1: a P = 2 host model at condition 1.9 and a
+       pixel of 8.125 times a mixture summed 27 LSB over, before the mend
+       and after its first form, besides the rounding of the P words.
+     - moderate
+     - The packer adds 32768 minus the sum of the words to the largest
+       active word, so every vector sums to exactly 32768, or 32767 where
+       that word would pass 0x7FFF (Unmixing, Output).
+     - Unit bench runs ``bright`` and ``edges``; the top-level bench's
+       sum check on every vector.
+   * - SM-4
+     - The Error budget said that the product error of sum-to-one is a
+       fraction of an output LSB and that either form leaves at most
+       2^-14 of its correction; the P = 2 case above left 2^-13.1.
+     - minor
+     - Error budget rewritten from the measured figures.
+     - ``tests/review/sum_faults.py``.
