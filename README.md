@@ -38,6 +38,16 @@ below). The testbench also differs from 2982301 (a check of the output gap
 in `p16`, which catches mutant 103), and sign-off's function checks (lock,
 design, bench, coverage, mutants) with it passed at b08e678.
 
+The head's RTL carries three mends that no layout has yet: the active-set
+unit keeps sum-to-one on ill-conditioned models and bright pixels (a
+Euclidean sum-to-one where 1^T s has drifted, and an exact output sum by
+the packer's fill; Unmixing, Sum-to-one and Output), FINAL writes the
+pseudo-inverse rows in the layout of 9 and 10 lanes, and STATUS shows the
+end of a run as one event. Each has tests that failed before it (the
+testbench's `sum_to_one` and `run_end` runs and its sum check on every
+vector, `make lanes`, and the unit benches). They are laid out and signed
+off with release 1.2's clock structure in its release run.
+
 The one miss of release 1.0 (run `signoff-12`, 9dfb832: capacitance 303.4
 fF against 300 fF at `u_aset/_19750_/X`) is closed by the electrical round
 after the ECO (`make electrical`), which sized that driver up from
@@ -157,6 +167,19 @@ round on c8's routed database, stopped before the sign-off command.
 
 What is open, in order of work:
 
+- The layout and sign-off of the three RTL mends above, in release 1.2's
+  release run. The packer's fill adds about 3,400 cells (6.3% of the
+  active-set unit in its own synthesis), and the unit's worst path in that
+  synthesis has 0.77 ns of slack with the plain mapping, below the 1.0 ns
+  that the unit's synthesis aims at.
+- Accuracy outside the workload (Unmixing, Error budget). On
+  ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
+  that lost sum-to-one now sum to one, but their abundances stay far from
+  fully constrained least squares (largest error full scale for the median
+  of them), because the drifted 16-bit W and 24-bit s pick other pivots.
+  Pixels 3 to 6 times as bright as the endmembers are a mean of 11,352 LSB
+  off on the workload's own model, as before the mend. Only wider W and s
+  would mend either.
 - Release 1.2's release run: `make signoff NUM_CORES=12` from a clean
   checkout of the landed commit, at the start of a session. The flow is
   c8's (zones, release 1.1's outline), which routed within the spread
