@@ -1357,19 +1357,21 @@ module emu_aset (
   );
 
   // Output sum: in the first TALLY cycle the words of the active entries are summed in pairs
-  // and their largest (lowest index on a tie) is found in groups of four, and the second
-  // cycle finishes both. The packer gives the largest 2^15 minus the sum. Both cycles load
-  // both stages, so the second stage holds the result of a stable a when OUT begins.
+  // and the larger of each pair (the lower index on a tie) is registered, and the second
+  // cycle finishes both from there. The packer gives the largest 2^15 minus the sum. Both
+  // cycles load both stages, so the second stage holds the result of a stable a when OUT
+  // begins.
   logic [15:0][14:0] word;
   logic [15:0][15:0] key;
+  logic [7:0]        upper_2;
   logic [7:0][15:0]  key_2;
+  logic [7:0][15:0]  total_2;
+  logic [7:0][15:0]  pair_key;
+  logic [7:0]        pair_upper;
+  logic [7:0][15:0]  pair_total;
   logic [7:0][3:0]   index_2;
   logic [3:0][15:0]  key_4;
   logic [3:0][3:0]   index_4;
-  logic [7:0][15:0]  total_2;
-  logic [3:0][15:0]  group_key;
-  logic [3:0][3:0]   group_index;
-  logic [7:0][15:0]  pair_total;
   logic [1:0][15:0]  key_8;
   logic [1:0][3:0]   index_8;
   logic [18:0]       tally_total;
@@ -1379,23 +1381,31 @@ module emu_aset (
   logic [14:0]       fill;
   logic              clk_tally;
 
+  // first cycle
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       word[i] = active[i] ? output_word(a[i]) : 15'd0;
       key[i] = {active[i], word[i]};
     end
     for (int i = 0; i < 8; i++) begin
-      index_2[i] = (key[2 * i + 1] > key[2 * i]) ? 4'(2 * i + 1) : 4'(2 * i);
-      key_2[i] = key[index_2[i]];
+      upper_2[i] = key[2 * i + 1] > key[2 * i];
+      key_2[i] = upper_2[i] ? key[2 * i + 1] : key[2 * i];
       total_2[i] = 16'(word[2 * i]) + 16'(word[2 * i + 1]);
     end
+  end
+
+  // second cycle, groups of four and eight
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      index_2[i] = {3'(i), pair_upper[i]};
+    end
     for (int i = 0; i < 4; i++) begin
-      index_4[i] = (key_2[2 * i + 1] > key_2[2 * i]) ? index_2[2 * i + 1] : index_2[2 * i];
-      key_4[i] = (key_2[2 * i + 1] > key_2[2 * i]) ? key_2[2 * i + 1] : key_2[2 * i];
+      index_4[i] = (pair_key[2 * i + 1] > pair_key[2 * i]) ? index_2[2 * i + 1] : index_2[2 * i];
+      key_4[i] = (pair_key[2 * i + 1] > pair_key[2 * i]) ? pair_key[2 * i + 1] : pair_key[2 * i];
     end
     for (int i = 0; i < 2; i++) begin
-      index_8[i] = (group_key[2 * i + 1] > group_key[2 * i]) ? group_index[2 * i + 1] : group_index[2 * i];
-      key_8[i] = (group_key[2 * i + 1] > group_key[2 * i]) ? group_key[2 * i + 1] : group_key[2 * i];
+      index_8[i] = (key_4[2 * i + 1] > key_4[2 * i]) ? index_4[2 * i + 1] : index_4[2 * i];
+      key_8[i] = (key_4[2 * i + 1] > key_4[2 * i]) ? key_4[2 * i + 1] : key_4[2 * i];
     end
   end
 
@@ -1407,8 +1417,8 @@ module emu_aset (
   );
 
   always_ff @(posedge clk_tally) begin
-    group_key <= key_4;
-    group_index <= index_4;
+    pair_key <= key_2;
+    pair_upper <= upper_2;
     pair_total <= total_2;
     tally_total <= ((19'(pair_total[0]) + 19'(pair_total[1])) + (19'(pair_total[2]) + 19'(pair_total[3])))
                  + ((19'(pair_total[4]) + 19'(pair_total[5])) + (19'(pair_total[6]) + 19'(pair_total[7])));
