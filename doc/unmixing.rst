@@ -306,7 +306,8 @@ A pixel whose vector arrives in cycles 0 to P-1 has its first sum-to-one
 issued in cycles P+4 and P+5 and its pivot registered at the end of cycle
 P+10. Each step adds 38 cycles. The packer then takes two cycles (state
 ``TALLY``) for the output sum. In the first the words are summed in pairs
-and their largest is found in groups of four, and in the second both are
+and the larger word of each pair is registered with its place in the pair,
+and in the second the sum and the other three levels of compares are
 finished, because the 16 words, their sum and the four levels of compares
 do not fit in one period. It then writes ceil(P/2) beats into the output
 FIFO, one a cycle. The FIFO holds four beats besides the
@@ -412,6 +413,7 @@ de17ac0            59,870       800,982         48,741       762,164
 0c426e5            45,576       668,390         37,153       630,398
 4313649            46,018       673,210         37,465       633,835
 f425bc3            49,464       715,666         41,053       678,071
+7c26c4b            50,335       727,594         41,171       681,439
 =================  ===========  ==============  ===========  ==============
 
 The flip-flops went from 6,147 to 6,135. The flow's hierarchical synthesis,
@@ -439,6 +441,9 @@ multiplexers of sum-to-one. The packer's output sum (f425bc3) adds 238
 flip-flops (6,183 to 6,421) and 6.3% of area in the flow mapping: 16
 rounded words instead of two, their adder tree and compare tree, and the
 registers between its two cycles, of which the eight pair sums are 128.
+Keeping the larger word of each pair instead of each group of four
+(7c26c4b) adds 64 more flip-flops (6,485) and 1.7% of area in the flow
+mapping.
 
 =====================  ======  ==========
 part, alone            cells   flip-flops
@@ -492,6 +497,11 @@ d36f25a    +1.91 ns          +1.56 ns          as for 78668b5
 f425bc3    +1.20 ns          +0.77 ns          output sum's first cycle, from a
                                                into the groups' largest words
                                                (``group_key``, ``group_index``)
+7c26c4b    +1.86 ns          +1.12 ns          output sum's first cycle, from a
+                                               into the pair sums
+                                               (``pair_total``), and in the plain
+                                               mapping the normalizer into
+                                               ``held_exponent``
 =========  ================  ================  =====================================
 
 Up to d36f25a only ``clk`` and ``clk_w`` were constrained, which left the
@@ -502,13 +512,16 @@ product register, ``doubled``). The logic of the Euclidean sum-to-one ends
 on paths with more than 4.2 ns of slack and leaves the normalizer's path
 as it was. The same logic written with a two-dimensional table (d873af2)
 gave +1.32 ns and +1.15 ns on the normalizer's path and 46,207 cells, which
-is again ABC's mapping. The output sum's first cycle, rounding and two
-levels of compares from a, is now the worst path in both mappings, and in
-the plain mapping it is 0.23 ns short of the 1.0 ns margin. With the
+is again ABC's mapping. When the output sum's first cycle ended in the
+largest word of each group of four (f425bc3), rounding and two levels of
+compares from a, it was 0.23 ns short of the 1.0 ns margin in the plain
+mapping. With one level of compares in the first cycle its worst paths are
+the pair sums (+1.86 ns flow, +1.35 ns plain), and the three levels of the
+second cycle keep +3.02 ns and +1.96 ns (``tally_largest``). With the
 largest word found in one cycle it missed by 1.23 ns (flow mapping), and
 with the sums of four in the first cycle the plain mapping gave +0.69 ns
-on them, hence the pair sums. The normalizer's path has +1.45 ns (flow)
-and +1.08 ns (plain) into ``held_exponent``.
+on them, hence the pair sums. The normalizer's path has +2.10 ns (flow)
+and +1.12 ns (plain) into ``held_exponent``.
 
 ABC maps the same paths differently after small changes elsewhere, so the
 slacks move between runs. The RTL of eacec5a, which differs from 52f8610
