@@ -168,10 +168,13 @@ round on c8's routed database, stopped before the sign-off command.
 What is open, in order of work:
 
 - The layout and sign-off of the three RTL mends above, in release 1.2's
-  release run. The packer's fill adds about 3,400 cells (6.3% of the
-  active-set unit in its own synthesis), and the unit's worst path in that
-  synthesis has 0.77 ns of slack with the plain mapping, below the 1.0 ns
-  that the unit's synthesis aims at.
+  release run. The packer's fill adds about 4,300 cells (8% of the
+  active-set unit in its own synthesis). On a placement of the head before
+  the fill's compare was split over its two cycles, the fill's first cycle
+  missed setup by 0.035 ns; after the split its worst path in the unit's
+  synthesis has 1.35 ns of slack (plain mapping), and the unit's worst is
+  the normalizer at 1.12 ns, against the 1.0 ns that the unit's synthesis
+  aims at. Not yet placed.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
