@@ -68,3 +68,6 @@ outline-s2u,2982301,2674x1910,"s2 with the post-global-route step that takes the
 reh8,2982301,2730x1950,"the ECO and the electrical round on c8's routed database (scripts of 6541b52, four threads): 2 clock balance buffers, 167 test-mode delay cells, 98 antenna diodes on 81 nets (worst pin left 89.9%); setup +0.10 and hold +0.03 ns in the electrical round's session on sign-off's extraction; stopped before the sign-off command",0.10,,,,0.03,,0,,,,eco_signoff_rehearsal_c6.rst
 outline-s1-routed,2982301,2674x1910,"s1 through detailed route and the flow's finish, sign-off's parasitics and the skew check: clk 3.459 to 4.033 ns slow (0.575), 0.424 typ, 0.337 fast before any ECO, every shift group within 0.544 ns; mean clk arrival 3.630 ns slow before derate, 0.29 ns later than c8",,,,,,0,0,,,,clock_structure_flow.rst
 outline-s2u-routed,2982301,2674x1910,"s2u through detailed route (0 violations) and sign-off's parasitics: clk 3.302 to 4.006 ns slow (0.704 before derate), mean 3.499 ns; the tail came back once routed; the flow returned to c8's state",,,,,,0,0,,,,clock_structure_flow.rst
+placement-n1,c533159,2730x1950,"detailed placement of the first sum-to-one guard with the LANES and STATUS mends (flow of release 1.2, three threads)",0.287,0.0,,,-0.336,,,114003,1584702,47.8,placement_rtl_mends.rst
+placement-n2,b5d42e8,2730x1950,"detailed placement with the packer's fill: worst paths in the fill's first cycle (a to group_key, -0.035 ns), which led to the split over two cycles",-0.035,-0.1,,,-0.397,,,119121,1645022,49.02,placement_rtl_mends.rst
+placement-ci,1ac7c9c,2730x1950,"legalized placement of the local CI run at the head: the fill's paths off the worst list; worst paths base_held to the W file's candidates (-0.031 ns)",-0.031,-0.1,,,-0.022,,,118382,1640397,48.93,placement_rtl_mends.rst

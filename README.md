@@ -85,7 +85,7 @@ electrical database is that of the round's trial.
 | power, unmixing workload | | 78.95 mW, of it 43.5 mW in the clock network | signoff-13, 2982301 |
 | scan groups and chains | 16 chains, four groups, lengths within 5% | 642 to 643 flops a chain, 3 lockup latches, traced in the final netlist | signoff-13, 2982301 |
 | run time of `make signoff`, 12 threads | | 6 h 41 min in all, 6 h 23 min to sign-off's verdict (base flow 2 h 05 min, ECO with its extraction 1 h 49 min, electrical round with its extraction 60 min, sign-off 88 min, skew and shift IR after it 18 min) | signoff-13, 2982301 |
-| CI time | about 20 minutes | 977 s (16.3 min), `.ci/run` passed in a clean clone with HOME empty on an otherwise idle machine; 1,332 s beside other runs at a98b248; 1,039 s at 0f99cfc (the regional clock tree's commits) beside a detailed route and an ECO; the CI service took 1,521 s before the lanes were rearranged | local runs of a14f9d6, a98b248 and 0f99cfc; CI service's run of 422bcbb |
+| CI time | about 20 minutes | 2,944 s (49 min) at 1ac7c9c, `.ci/run` in a clean clone with HOME empty, 8 of 8 steps passed, on a machine loaded 20 to 28 on 15 cores by a sign-off run and a detailed route; the `lanes` step took 2,499 s there, in a lane of its own; 977 s for release 1.1 on an idle machine | local run of 1ac7c9c; local run of a14f9d6 |
 
 Utilization is the project's own figure: standard cells plus macros over the
 core less the keep-out. Sign-off's `utilisation_pct` counts the whole core
@@ -245,10 +245,12 @@ What is open, in order of work:
   step mends such pins; the strict reading's flag on the clock input of
   the SRAM of `u_endm[1]` (244.6), which OpenROAD counts as protected by its
   driver on Metal3, is left as it is.
-- CI time follows the machine's load: 977 s on an idle machine, 1,332 s
-  beside other runs, where the flow's lane sets it and global placement
-  alone takes 9 to 12.5 minutes. The CI service's time for the rearranged
-  lanes is not yet known.
+- CI time follows the machine's load: 977 s for release 1.1 on an idle
+  machine, 2,944 s at 1ac7c9c on a loaded one. The head's testbench runs
+  take 45 to 51 s in all (sign-off advises 40 s, above which gate-level
+  simulation and mutants slow down), and the `lanes` step builds the
+  engine twice with Verilator, so CI is now over its 20-minute aim even on
+  an idle machine; the CI service's time at the head is not yet known.
 
 ## Layout of the repository
 
