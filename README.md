@@ -133,22 +133,26 @@ H-tree to a tap in each of 16 regions, where copies of the group gates and
 enable gates sit, each with a local tree of fixed depth; where a row of
 SRAMs cuts a region, gate copies, parts and local trees stay on one side
 of it (zones); the tree builder builds only the APB registers' tree, and
-the upper clock nets route on Metal4 and Metal5. It has not been through a
-whole `make signoff`, so none of its figures stands in the table above.
-Its figures so far, slow corner unless stated:
+the upper clock nets route on Metal4 and Metal5. Its first whole `make
+signoff` is the rehearsal reh (`runs/signoff_rehearsal_db0c127.rst`): a
+clean checkout of db0c127, the flow of the head on release 1.1's RTL,
+without the three mends above, so its figures do not stand in the table
+above. Its figures, slow corner unless stated:
 
 | figure | release 1.1 | regional tree | run |
 |---|---|---|---|
 | routed `clk` spread before the ECO, sign-off's extraction, slow, typical, fast | 1.152 ns slow (signoff-13) | 0.490, 0.362, 0.259 ns | c8 |
+| `clk` spread after the ECO, skew check on sign-off's parasitics | 0.443 ns slow (signoff-13) | 0.445, 0.333, 0.244 ns | reh |
+| `make signoff` from a clean checkout | `SIGNOFF PASS`, 6 h 41 min at 12 threads | `SIGNOFF PASS`, layout check failing on utilization alone, 4 h 49 min at 10 threads | reh |
 | largest shift group spread, same | - | 0.500 ns | c8 |
 | mean `clk` arrival on sign-off's extraction, before the ECO | - | 3.344 ns | c8 |
-| ECO balance buffers | 697 | 2 (c8), 493 (c6) | reh8, rehearsal on c6 |
+| ECO balance buffers | 697 | 2 (reh, c8), 493 (c6) | reh, reh8, rehearsal on c6 |
 | setup slack after the ECO, electrical round's session | - | +0.10 ns (c8), +0.04 ns (c6) | reh8, rehearsal on c6 |
-| sign-off's clock latency | 5.011 ns | 3.443 ns | rehearsal on c6 |
-| clock power, unmixing workload (total) | 43.54 mW (78.95) | 28.06 mW (63.41) | rehearsal on c6 |
-| setup, hold slack, worst mode | +0.0855, +0.0280 ns | +0.0386, +0.0457 ns | rehearsal on c6 |
-| shift IR, VDD at the script's power | 1.573% at 145.0 mW | 1.562% at 139.0 mW | rehearsal on c6 |
-| utilization over the core less the keep-out | 52.27% | 50.74% | rehearsal on c6 |
+| sign-off's clock latency, slow | 5.011 ns | 3.199 ns (3.443 on c6) | reh |
+| clock power, unmixing workload (total) | 43.54 mW (78.95) | 26.84 mW (62.19) | reh |
+| setup, hold slack, worst mode | +0.0855, +0.0280 ns | +0.1040, +0.0290 ns | reh |
+| shift IR, VDD at the script's power | 1.573% at 145.0 mW | 1.567% at 139.0 mW | reh |
+| utilization over the core less the keep-out | 52.27% | 50.56% | reh |
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
 | routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u) | s1, s2u |
 
@@ -163,7 +167,8 @@ its folder held no synthesized netlist at first, and a later `--only
 equiv,gatesim,size` run on the same database passed all three, so every
 sign-off check passed on it (equivalence reads the copied clock gates as
 the RTL's). reh8 is the same ECO and the electrical
-round on c8's routed database, stopped before the sign-off command.
+round on c8's routed database, stopped before the sign-off command. reh
+ran beside the session's other runs, at ten threads.
 
 What is open, in order of work:
 
@@ -184,53 +189,39 @@ What is open, in order of work:
   off on the workload's own model, as before the mend. Only wider W and s
   would mend either.
 - Release 1.2's release run: `make signoff NUM_CORES=12` from a clean
-  checkout of the landed commit, at the start of a session. The flow is
-  c8's (zones, release 1.1's outline), which routed within the spread
-  target and needed 2 ECO balance buffers. Its known miss is utilization:
-  the regional tree takes about 78,600 um2 (4.3%) of cells out of the
-  block, so over the outline of RTL freeze utilization is 50.4 to 50.7%
-  against 53% within 1 point, and the layout check fails on it. An outline
-  re-sized to the new cell area (2,674 x 1,910 um) was tried: without a
-  trunk change (s1) every clock spread under 0.6 ns but the mean arrival
-  was 3.630 ns (c8: 3.344), through the trunk's and root's routes round
-  the macro rows; with a trunk kept clear of the rows and chains taken out
-  of late branches after global routing (s2u) the mean was 3.499 ns but
-  the routed spread 0.70 ns. On the re-sized outline the latency and the
-  spread targets were not met together, so the flow keeps release 1.1's
-  outline, and utilization is open: either an H-tree top and root that
-  stay clear of the macro rows on a smaller outline, or the utilization
-  target judged against an outline fixed at RTL freeze.
-- Setup: +0.0386 ns at sign-off on the rehearsal against release 1.1's
-  +0.0855 ns. The worst path's launch clock carries three of the ECO's
-  493 balance buffers (0.375 ns), put there to meet c6's late tail. On c8
-  the ECO's balance added 2 buffers, and the electrical round's session on
-  sign-off's extraction of c8's ECO database reads +0.10 ns (on the
-  rehearsal it read +0.04 ns); sign-off itself did not run on it.
-- Latency: 3.443 ns on the rehearsal (target 3.5 ns); c8's mean arrival
-  before the ECO is 0.044 ns later than c6's, so about 3.45 to 3.5 ns is
-  expected, a thin margin.
+  checkout of the landed commit, at the start of a session. Its flow ended
+  `SIGNOFF PASS` on release 1.1's RTL in the rehearsal reh, with setup
+  +0.104 ns, hold +0.029 ns, clock latency 3.199 ns, clock power 26.84 mW
+  and every project check passing but utilization, in 4 h 49 min at ten
+  threads. The hold margin (+0.029 ns against release 1.1's +0.028 ns) is
+  the thinnest figure.
+- Utilization (in `signoff/pending`): the regional tree takes about 78,600
+  um2 (4.3%) of cells out of the block, so over the outline of RTL freeze
+  utilization was 50.4 to 50.7% (reh: 50.56%) against 53% within 1 point.
+  Two outlines re-sized to release 1.1's cell area with the tree
+  (2,674 x 1,910 um) missed a clock target: s1 spread every clock under
+  0.6 ns with a mean arrival of 3.630 ns on the skew check's reading (c8:
+  3.344, where sign-off read 3.199 on reh), and s2u had a mean of 3.499
+  ns and a routed spread of 0.70 ns. The head's packer fill adds about
+  60,000 um2, which would bring the release 1.1 outline to about 52%
+  after the ECO (`runs/placement_rtl_mends.rst`), on the edge of the
+  target. If the release run passes it, the pending row goes.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
   ns from their capture registers. The skew check reports this figure
   without failing on it (review finding CS-2 in `doc/design_review.rst`).
-- The layout and chain checks counted exactly four group gates and stopped
-  on the regional tree's copies; corrected (a group may have several gates,
-  which must share their enables, with a bad input of its own), and run on
-  the rehearsal's database, not yet in a release run.
-- The ECO's fallback now picks its nets with the same 20% margin as
-  `repair_design`, and the ECO gives every gate pin over 90% of its antenna
-  ratio a diode by script (`runs/eco_antenna_margin.rst`; on the rehearsal
-  73 nets got 80 diodes, the worst pin left at 89.6%, 0 router and antenna
-  violations). Not yet through a release run.
+- The layout and chain checks, corrected for the regional tree's gate
+  copies, and the ECO's antenna step (98 diodes on 81 nets on reh, worst
+  gate pin left at 89.9%) ran in the rehearsal, not yet in a release run.
 - In release 1.1 the routed tree spreads clk by 1.15 ns before the ECO
   (3.950 to 5.102 ns slow), where the tree step left one target of 4.133
   ns on the placement estimate; the ECO's balance closes it with 697
   buffers, and the clock network takes 43.5 of 78.95 mW. The regional tree
   of release 1.2 is the answer under way.
-- Margins are thin: setup +0.085 ns, hold +0.028 ns, the worst
-  capacitance 293.4 of 300 fF, and shift IR 0.03 points under its limit at
-  the script's power.
+- Margins are thin: in release 1.1 setup +0.085 ns, hold +0.028 ns and
+  the worst capacitance 293.4 of 300 fF; in release 1.1 and in reh shift
+  IR 0.03 points under its limit at the script's power.
 - `--only parasitics` of the sign-off command also runs its timing, so the
   ECO and the electrical round each wait about 33 minutes for a 2-minute
   extraction.
