@@ -505,3 +505,40 @@ late branches lose buffers. The step was in the flow from commit df1fdb0
 to the end of this stage; s2u went on to detailed routing (above, The
 outline: its routed tail came back).
 
+
+The outline from the head's cell area: run o1
+---------------------------------------------
+
+The packer's fill of this session's RTL adds about 60,000 um2 of cells, so
+the outline was computed again from the head's expected cell area after
+the ECO (1,800,000 um2, from the placement of b5d42e8 and reh's growth of
+9.4% from placement to the ECO; ``GROWTH`` 1.0): a die of 2,709 x 1,935 um,
+1.5% smaller than release 1.1's and half the cut of s1. The flow ran from
+synthesis of b5d42e8 with the scripts of the head, five threads, and
+global routing was read with the same estimate as c8 (``clk`` sinks,
+``estimate_parasitics -global_routing``, slow corner, func):
+
+=====================  ===================  ===================
+global route, slow     reh (release 1.1's   o1 (2,709 x
+                       outline, db0c127)    1,935 um, b5d42e8)
+=====================  ===================  ===================
+``clk`` earliest,      2.995, 3.510         3.089, 3.882
+latest (ns)
+spread                 0.515                0.792
+mean, median, 99th     3.210, 3.210, 3.382  3.281, 3.258, 3.783
+percentile (ns)
+utilization            50.41%               52.42%
+overflow               0                    0
+=====================  ===================  ===================
+
+Utilization came within the target, and the mean arrival moved by 0.07 ns
+only, but a late tail came back: on the smaller outline the upper lane
+bank row cuts three regions (region (3, 1) with 225 sinks north and 121
+south, (2, 1) with 341 and 204, (1, 1) with 17 and 51; on release 1.1's
+outline it cut two), and the latest sinks, 3.78 ns, sit just south of that
+row near x = 1,950 to 2,000 um (``u_aset/shift_we``, ``u_proj/ab_last``).
+The spread of 0.79 ns at global route is over the 0.6 ns target before
+detailed routing adds to it, as on s2. The run was stopped in detailed
+routing. This is the third re-sized outline that misses a clock target,
+so utilization stays in the pending list with its best figure, and the
+flow keeps release 1.1's outline.

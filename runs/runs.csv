@@ -72,3 +72,4 @@ placement-n1,c533159,2730x1950,"detailed placement of the first sum-to-one guard
 placement-n2,b5d42e8,2730x1950,"detailed placement with the packer's fill: worst paths in the fill's first cycle (a to group_key, -0.035 ns), which led to the split over two cycles",-0.035,-0.1,,,-0.397,,,119121,1645022,49.02,placement_rtl_mends.rst
 placement-ci,1ac7c9c,2730x1950,"legalized placement of the local CI run at the head: the fill's paths off the worst list; worst paths base_held to the W file's candidates (-0.031 ns)",-0.031,-0.1,,,-0.022,,,118382,1640397,48.93,placement_rtl_mends.rst
 reh,db0c127,2730x1950,"make signoff NUM_CORES=10 from a clean checkout of db0c127 (release 1.2's flow on release 1.1's RTL): SIGNOFF PASS, 29 checks; clock latency 3.199 ns, clock power 26.84 of 62.19 mW, 2 ECO balance buffers, skew 0.445 ns slow; layout check fails on utilization (50.56%); 4 h 49 min in all",0.1040,,0.1040,0.1040,0.0290,,0,118868,1723460,50.56,signoff_rehearsal_db0c127.rst
+outline-o1,b5d42e8,2709x1935,"outline from the head's expected cell area after the ECO (1,800,000 um2): utilization 52.42% at global route, but clk 3.089 to 3.882 ns (0.792 slow) with a late tail south of the lane bank row, which now cuts three regions; stopped in detailed routing",,,,,,0,,,,52.42,clock_structure_flow.rst
