@@ -154,7 +154,7 @@ above. Its figures, slow corner unless stated:
 | shift IR, VDD at the script's power | 1.573% at 145.0 mW | 1.567% at 139.0 mW | reh |
 | utilization over the core less the keep-out | 52.27% | 50.56% | reh |
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
-| routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u) | s1, s2u |
+| routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u); at global route 0.792 ns slow, 3.281 ns (o1) | s1, s2u, o1 |
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
@@ -202,10 +202,14 @@ What is open, in order of work:
   (2,674 x 1,910 um) missed a clock target: s1 spread every clock under
   0.6 ns with a mean arrival of 3.630 ns on the skew check's reading (c8:
   3.344, where sign-off read 3.199 on reh), and s2u had a mean of 3.499
-  ns and a routed spread of 0.70 ns. The head's packer fill adds about
-  60,000 um2, which would bring the release 1.1 outline to about 52%
-  after the ECO (`runs/placement_rtl_mends.rst`), on the edge of the
-  target. If the release run passes it, the pending row goes.
+  ns and a routed spread of 0.70 ns. A third outline, 2,709 x 1,935 um
+  from the head's cell area (o1), reached 52.42% at global route, but the
+  lane bank row then cuts three regions and `clk` spread 0.79 ns there
+  with a late tail south of the row. The flow therefore keeps release
+  1.1's outline. The head's packer fill adds about 60,000 um2, which would
+  bring that outline to about 52% after the ECO
+  (`runs/placement_rtl_mends.rst`), on the edge of the target. If the
+  release run passes it, the pending row goes.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
