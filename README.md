@@ -244,8 +244,8 @@ What is open, in order of work:
   machine, 2,944 s at 1ac7c9c on a loaded one. The head's testbench runs
   take 45 to 51 s in all (sign-off advises 40 s, above which gate-level
   simulation and mutants slow down), and the `lanes` step builds the
-  engine twice with Verilator, so CI is now over its 20-minute aim even on
-  an idle machine; the CI service's time at the head is not yet known.
+  engine twice with Verilator, so CI is over its 20-minute aim: the CI
+  service took 1,482 s at 2edad46.
 
 ## Layout of the repository
 
@@ -259,6 +259,21 @@ What is open, in order of work:
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, numbers of extraction and unmixing, floorplan, constraints, scan, review table, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Scripts outside the flow
+
+These scripts are kept for their run records; `make` and CI do not run
+them. Each runs at the commit named, the one at which it was last
+changed; the records say what each run found.
+
+| script | what it does | commit | record |
+|---|---|---|---|
+| `flow/cts/tree_trial.tcl`, `tree_figures.tcl`, `gates_to_sinks.tcl`, `gates_central.tcl`, `gates_cloned.tcl`, `gates_fixed.tcl`, `groups_regional.tcl` | clock tree trials on a placement: a structure script and the tree builder alone, and the figures by group | a86af3d | `runs/clock_structure_trials.rst`, `runs/tree_trial_cloned.rst`, `runs/tree_trial_regional.rst` |
+| `flow/cts/gates_regional.tcl`, `clock_dump.tcl`, `clock_picture.py` | the regional structure as a trial script, and the clock picture | 8e80a8c | `runs/clock_structure_trials.rst`, `runs/clock_structure_flow.rst` |
+| `flow/cts/trunk_path.tcl`, `grt_unchain.tcl` | trunk clear of the macro rows (s2) and chain removal after global routing (s2u), each sourced from a hook as its header says | db0c127 | `runs/clock_structure_flow.rst`, The outline |
+| `flow/cts/structure.tcl` | report of each clock gate and the mux against their sinks, written for release 1.1's tree | 0807c78 | none |
+| `flow/eco/grt_0703_case.tcl` | smallest ECO that shows GRT-0703 in the incremental global route | 53caa56 | `runs/grt_0703.rst` |
+| `flow/cts/mode_slack.sh` | setup and hold of a database in every mode, a corner a session | head | `runs/clock_tree_balance.rst` |
 
 ## Tools
 
