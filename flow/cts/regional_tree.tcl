@@ -223,13 +223,9 @@ proc ::regional_tree::htree {net point first_column first_row columns rows} {
   if {$columns == 1 && $rows == 1} {
     set key "$first_column,$first_row"
     if {![dict exists $region_sinks $key]} { return {} }
-    # The tap stands at the mean of its region's sinks; where that point
-    # falls on an SRAM, at the macro's edge nearest to the sinks in sum, on
-    # the side of a macro row that holds most of them (runs/tap_placement.rst)
-    set sinks [dict get $region_sinks $key]
-    set tap [mean_point $sinks]
+    set tap [mean_point [dict get $region_sinks $key]]
     set net [wire $net $point $tap clock_tree]
-    set output [new_buffer "clock_tap_${first_column}_$first_row" $buffer $net $tap $sinks]
+    set output [new_buffer "clock_tap_${first_column}_$first_row" $buffer $net $tap]
     return [list $key $output]
   }
   if {$columns >= $rows} {
