@@ -183,10 +183,14 @@ H-tree splits the core into 4 x 4 regions of 675 x 479 um: east and west,
 then north and south, then again. Each branch point holds a
 ``sg13g2_buf_16``, and the last wire of each branch ends in a tap buffer at
 the centre of its region's sinks. All 16 regions hold sinks. The H-tree's
-branch points lie outside the keep-out, and a tap whose centre falls in the
-keep-out or on an SRAM is legalized to the nearest row (the tap of the
-region at 690 to 1,365 um by 494 to 973 um lands west of the keep-out).
-Every register is seven buffers from the pin.
+branch points lie outside the keep-out. A tap whose centre falls in the
+keep-out or on an SRAM goes to that macro's edge nearest to the branch
+that feeds it, so that no H-tree net crosses a macro row
+(``runs/tap_placement.rst``: with the edge nearest to the centre instead,
+the tap of the region east of the keep-out stood north of the lane bank
+row, its branch south of it, and the release run at 2edad46 read 533 of
+its 570 sinks after 3.7 ns at global route). Every register is seven
+buffers from the pin.
 
 Gates at the taps
 ~~~~~~~~~~~~~~~~~
@@ -233,7 +237,7 @@ within one zone, so that no net below a tap crosses the row; a sink beside
 a row's end takes the side of the row's cut line. On the placement of
 2982301 only the upper lane bank row cuts regions, the two east of the
 keep-out (292 sinks north and 259 south, 231 and 94). The tap's own nets
-to the gate copies on both sides still cross it. This is run c8
+to the gate copies on the far side still cross it. This is run c8
 (``runs/clock_structure_flow.rst``), which took the late tail away at no
 cost in buffers or power: routed and extracted before the ECO, ``clk``
 spreads 0.490, 0.362 and 0.259 ns at slow, typical and fast, and every

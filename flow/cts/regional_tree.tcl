@@ -129,6 +129,25 @@ proc ::regional_tree::clear_point {point {loads {}}} {
   return [list $x $y]
 }
 
+# A point on an SRAM or in the keep-out moves to the edge nearest to the
+# point toward
+proc ::regional_tree::clear_point_toward {point toward} {
+  lassign $point x y
+  lassign $toward tx ty
+  foreach box [blocked_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set best ""
+    foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $candidate cx cy
+      set cost [expr {abs($cx - $tx) + abs($cy - $ty)}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $cy] }
+    }
+    lassign $best - x y
+  }
+  return [list $x $y]
+}
+
 proc ::regional_tree::place {inst point {loads {}}} {
   set master [$inst getMaster]
   lassign [clear_point $point $loads] x y
@@ -226,6 +245,14 @@ proc ::regional_tree::htree {net point first_column first_row columns rows} {
     set tap [mean_point [dict get $region_sinks $key]]
     set net [wire $net $point $tap clock_tree]
     set output [new_buffer "clock_tap_${first_column}_$first_row" $buffer $net $tap]
+    # A tap whose point falls on an SRAM goes to the macro's edge nearest to
+    # the H-tree branch that feeds it, so that no H-tree net crosses a macro
+    # row and only the tap's nets to the far zone's gate copies do
+    # (runs/tap_placement.rst)
+    set inst [[ord::get_db_block] findInst "clock_tap_${first_column}_$first_row"]
+    lassign [clear_point_toward $tap $point] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     return [list $key $output]
   }
   if {$columns >= $rows} {
