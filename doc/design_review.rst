@@ -358,9 +358,15 @@ not run in the review.
      - Open. The pin and up to seven capture registers belong on one leaf
        built by the structure script where both are in the same tier net;
        where the clock pin and the registers sit behind different gates
-       the balance must hold them together.
+       the balance must hold them together. On the release run's placement
+       at 2edad46 the upper lane banks' pins were 0.27 to 0.47 ns from
+       their capture registers at global route, behind a tap that stood
+       across the lane bank row from its branch; with the tap beside its
+       branch (trial t1) every SRAM pin was within 0.2 ns on that reading,
+       not yet routed in detail.
      - Routed timing of every SRAM read path at the slow corner in the
-       release run; the SRAM figure of the skew check on its parasitics.
+       release run; the SRAM figure of the skew check on its parasitics;
+       the skew check at global route of t1 (``runs/tap_placement.rst``).
    * - CS-3
      - Regions and leaf points used the macro's centre, up to 96 um from
        its clock pin, so ``u_endm[0]`` and ``u_endm[1]`` hung on the tree
