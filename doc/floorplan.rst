@@ -322,10 +322,21 @@ slow, typical, fast                  0.965 ns            0.388 ns
 Sign-off read 5.011 ns of latency and 43.54 mW of clock power on release
 1.1, 1.05 times the base flow's median arrival at global route and 1.32
 times its tree step's clock power at default activity. The same ratios
-predict about 3.4 ns and 30 mW for the regional tree, so both targets of
-release 1.2 (3.5 ns and 30 mW) are expected to be met by small margins, and
-the power target may not be. Of the tree step's 4,144 buffers, 1,580 are
-the balance's chains, which is where power can still be saved.
+predicted about 3.4 ns and 30 mW for the regional tree. On release 1.1's
+RTL the flow's rehearsal reh measured 3.199 ns and 26.84 mW
+(``runs/signoff_rehearsal_db0c127.rst``). Of the tree step's 4,144
+buffers, 1,580 are the balance's chains, which is where power can still be
+saved.
+
+The structure's figures move with the route of its trunk. The trunk's last
+net runs straight up at x = 1,359 um across the lane 1 bank and the
+eastern endmember SRAM, over which only Metal5 (horizontal) is free, so
+global routing takes it round them through what the channels leave: that
+one net read 0.146 ns on reh, 0.247 ns on the release run's placement of
+2edad46 and 0.310 ns in trial t1 on the same placement, and every sink
+moves with it (``runs/tap_placement.rst``). On the mends' placement the
+median arrival at global route is 3.44 to 3.54 ns, against 3.21 ns on
+reh's.
 
 Power grid
 ----------

@@ -1,0 +1,127 @@
+Release run at 2edad46: stopped in the ECO's setup repair
+=========================================================
+
+``make signoff NUM_CORES=12`` in a new checkout of 2edad46 beside the
+locked limits, with an empty build folder, started at 19:44 UTC. It is the
+first layout of the three RTL mends (sum-to-one, the row layout at 9 and
+10 lanes, STATUS at the end of a run) with release 1.2's flow. The base
+flow routed clean, but ``clk`` came out spread by about 1 ns, the ECO's
+balance then took 584 buffers, and setup after its first repair round was
+-1.297 ns. The run was stopped at 22:41 UTC during the second round, with
+no prospect of closure in that round and no time left in the session for
+the rest of the chain; sign-off did not run. Nothing of this run is
+signed off.
+
+Base flow
+---------
+
+=============================  ============  ============
+stage                          this run      reh (10)
+=============================  ============  ============
+synthesis                      2 min 57 s    1 min 45 s
+placement                      about 12 min  about 9 min
+clock tree                     18 min 46 s   11 min 7 s
+global route (no repair)       8 min 27 s    6 min 7 s
+detailed route                 46 min 21 s   43 min 4 s
+report and GDS                 about 9 min   -
+base flow in all, to GDS       1 h 38 min    1 h 20 min
+sign-off parasitics for ECO    28 min        about 26 min
+=============================  ============  ============
+
+Global route used 31.02% of the resources with no overflow. Detailed
+routing ended clean. The routed base holds 123,441 cells (picture).
+
+The tree step's balance read ``clk`` from 2.892 to 3.178 ns slow on the
+placement estimate, as in reh. At global route, the project's skew check
+on the calibrated estimate failed in 11 of 15 lines (``clk`` 0.968, 0.772
+and 0.642 ns at slow, typical and fast; ``scan_clk0`` to 3 up to 0.908 ns
+slow), with every sink after 3.7 ns behind the tap of one region:
+``runs/tap_placement.rst`` gives the cause (the tap across the lane bank
+row from its H-tree branch) and the fix, which the flow now carries.
+
+ECO
+---
+
+Sign-off's extraction of the routed base confirmed the late region::
+
+    eco: clk sinks from 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast before balancing
+    eco: late sink u_aset/g_mac\[2\].u_mac/operand_data\[11\]$_DFF_P_/CLK 4.242 ns slow
+    clock balance: 584 buffers added towards 4.242 ns at the slow corner
+    eco: test-mode hold, 314 pins under 0.08 ns, 403 delay cells
+    eco: 105 pins over 80% of a slew or capacitance limit, 79 nets buffered at the driver
+    [INFO RSZ-0094] Found 384 endpoints with setup violations.
+           0* | ... |   -1.851 |      -31.1 |     -150.5 |    384 | u_aset/u_wfile/g_unit\[1\].u_gate_body/u_cell/GATE
+        final |       5 |     138 |      664 |      0 |    27 |    +0.2% |   -1.297 |      -12.7 |     -135.5 |    305 | u_aset/u_wfile/diagonal_entry\[208\]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+==================================  ===============  ===============
+ECO figure                          reh              this run
+==================================  ===============  ===============
+``clk`` before balancing, slow      2.942 to 3.409   3.209 to 4.242
+                                    ns               ns
+balance buffers                     2                584
+test-mode hold: pins, delay cells   158, 167         314, 403
+setup before repair                 53 endpoints     -1.851 ns, 384
+                                                     endpoints
+setup after the first round         +0.10 ns         -1.297 ns, 305
+                                                     endpoints
+==================================  ===============  ===============
+
+The worst endpoint before repair, the enable of a W-file clock gate, had
++1.063 ns of setup slack on the routed base with sign-off's extraction
+(slow corner, ``func``, read in a session of its own). Between that
+reading and the repair the ECO ran its balance, a clock pin repeater, the
+test-mode hold step and its slew and capacitance buffering; which of them
+cost that endpoint 2.9 ns was not isolated, since the run was stopped
+before the ECO wrote its database. The balance delays every branch more
+than 0.45 ns before the latest sink to about 0.22 ns before it, so with
+the latest at 4.242 ns every branch before 3.79 ns was delayed to about
+4.02 ns, by up to 0.81 ns (the median sink was at 3.436 ns at global
+route). The test-mode hold step found 314 pins under 0.08 ns at the fast
+corner, the worst at -0.296 ns, and gave each one an
+``sg13g2_dlygate4sd1_1`` for every 0.1 ns of its shortfall without reading
+the pin's ``func`` setup slack. The ECO's design assumes a routed spread near the tree step's (reh:
+0.467 ns before balancing); this run had 1.033 ns.
+
+Function checks on the routed base
+----------------------------------
+
+``signoff run -j 3 --only equiv,size,structure,rtl -D variant=base`` on
+this run's routed base (the synthesized and routed netlist of the three
+mends), after the run was stopped. The other function checks (bench,
+coverage, mutants) and the four-state run ran in the local CI run at
+1ac7c9c (README, CI time), not on this netlist's run.
+
+::
+
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  rtl          7 of 7 items passed, 578 s
+    SIGNOFF PARTIAL emu_engine (not signed off): 4 passed; not run: lock, design, ...
+
+- size: 95,524 logic cells, buffers and ties aside, against at most
+  96,000 (101,825 synthesized, 10,666 registers); release 1.1 had 90,533.
+  The mends took 4,991 of the 5,467 cells that the limit left.
+- rtl: 71 of 71 outputs and 10,618 of 10,656 registers' next states proved
+  equal to the RTL; 38 of 34,005 compare points (the packer fill's
+  ``u_aset.tally_total`` among them) rest on 64 random runs of 20,000
+  cycles with no difference, so it is not a full proof there.
+- equiv (6 items, compared with scan_en = 0 and test_mode = 0) and
+  structure (7 items, 3 listed latches) passed.
+
+Picture
+-------
+
+``runs/signoff_2edad46.png``: the routed base before the ECO, cells
+coloured by unit.
+
+Not done in this run
+--------------------
+
+- The ECO's end, the electrical round, sign-off, the project's checks on a
+  final database and ``make views``.
+- A release run of the head, whose flow places the tap beside its branch:
+  its tree step and global route were judged in trial t1
+  (``runs/tap_placement.rst``), and its detailed route, ECO and sign-off
+  are not yet run.

@@ -29,24 +29,36 @@ skew and shift IR after it on its parasitics, and make exited without
 error. The checkout was not moved during the run. The table below gives
 that run's figures.
 
-The head is not signed off. Since 8e80a8c the flow differs from 2982301 in
-27 files (the regional clock tree, the test-mode clock constraints, the
-pre- and post-CTS hooks and the ECO among them), and that flow has not been
-through `make signoff`. Its known miss, utilization of 50.4 to 50.7%
-against 53% within 1 point, stands in `signoff/pending` (release 1.2
-below). The testbench also differs from 2982301 (a check of the output gap
-in `p16`, which catches mutant 103), and sign-off's function checks (lock,
-design, bench, coverage, mutants) with it passed at b08e678.
+The head is not signed off. It differs from 2982301 in three ways, none
+of which has been through a whole `make signoff`:
 
-The head's RTL carries three mends that no layout has yet: the active-set
-unit keeps sum-to-one on ill-conditioned models and bright pixels (a
-Euclidean sum-to-one where 1^T s has drifted, and an exact output sum by
-the packer's fill; Unmixing, Sum-to-one and Output), FINAL writes the
-pseudo-inverse rows in the layout of 9 and 10 lanes, and STATUS shows the
-end of a run as one event. Each has tests that failed before it (the
-testbench's `sum_to_one` and `run_end` runs and its sum check on every
-vector, `make lanes`, and the unit benches). They are laid out and signed
-off with release 1.2's clock structure in its release run.
+- release 1.2's clock structure (the regional tree, the test-mode clock
+  constraints, the pre- and post-CTS hooks and the ECO among 27 files
+  changed since 8e80a8c), with a tap rule added at 0565462;
+- three RTL mends: the active-set unit keeps sum-to-one on ill-conditioned
+  models and bright pixels (a Euclidean sum-to-one where 1^T s has
+  drifted, and an exact output sum by the packer's fill; Unmixing,
+  Sum-to-one and Output), FINAL writes the pseudo-inverse rows in the
+  layout of 9 and 10 lanes, and STATUS shows the end of a run as one
+  event. Each has tests that failed before it (the testbench's
+  `sum_to_one` and `run_end` runs and its sum check on every vector, `make
+  lanes`, and the unit benches);
+- the testbench: those runs and checks, and a check of the output gap in
+  `p16`, which catches mutant 103.
+
+The first layout of the mends, the release run `make signoff
+NUM_CORES=12` from a clean checkout of 2edad46 (record
+`runs/signoff_2edad46.rst`), routed clean but was stopped in the ECO: one
+region's tap stood across the lane bank row from its H-tree branch, `clk`
+was spread by 1.033 ns on sign-off's extraction of the routed base, the
+ECO's balance took 584 buffers, and setup was -1.297 ns after its first
+repair round. The tap rule of 0565462 puts such a tap beside its branch;
+on the same placement (trial t1, `runs/tap_placement.rst`) it brought the
+spread at global route from 0.968 to 0.586 ns and passed the skew check,
+but t1 has not been routed through sign-off. Sign-off's function checks
+(lock, design, bench, coverage, mutants) passed at b08e678 on the RTL of
+release 1.1, and the local CI run of 1ac7c9c passed them on the head's
+RTL.
 
 The one miss of release 1.0 (run `signoff-12`, 9dfb832: capacitance 303.4
 fF against 300 fF at `u_aset/_19750_/X`) is closed by the electrical round
@@ -172,14 +184,22 @@ ran beside the session's other runs, at ten threads.
 
 What is open, in order of work:
 
-- The layout and sign-off of the three RTL mends above, in release 1.2's
-  release run. The packer's fill adds about 4,300 cells (8% of the
-  active-set unit in its own synthesis). On a placement of the head before
-  the fill's compare was split over its two cycles, the fill's first cycle
-  missed setup by 0.035 ns; after the split its worst path in the unit's
-  synthesis has 1.35 ns of slack (plain mapping), and the unit's worst is
-  the normalizer at 1.12 ns, against the 1.0 ns that the unit's synthesis
-  aims at. Not yet placed.
+- The layout and sign-off of the three RTL mends with release 1.2's
+  clock structure: a release run of the head, `make signoff NUM_CORES=12`
+  from a clean checkout at the start of a session. The release run of
+  2edad46 (`runs/signoff_2edad46.rst`) showed three faults of the flow on
+  the mends' placement: the tap of the region east of the keep-out stood
+  across the lane bank row from its H-tree branch (mended at 0565462,
+  judged at global route in t1); the ECO's balance, built for a routed
+  spread near the tree step's, delayed every branch more than 0.45 ns
+  before a late sink by up to 0.81 ns (584 buffers); and the ECO's
+  test-mode hold step gives a pin a delay cell for each 0.1 ns of its hold
+  shortfall without reading its `func` setup slack. The worst endpoint went from +1.063 ns on
+  the routed base to -1.851 ns before the ECO's repair and -1.297 ns after
+  its first round, and which step cost it was not isolated. The trunk's
+  last net, straight across two SRAMs, read 0.146 to 0.310 ns of wire at
+  global route from one placement or tree to another, and every sink
+  moves with it.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
@@ -188,33 +208,23 @@ What is open, in order of work:
   Pixels 3 to 6 times as bright as the endmembers are a mean of 11,352 LSB
   off on the workload's own model, as before the mend. Only wider W and s
   would mend either.
-- Release 1.2's release run: `make signoff NUM_CORES=12` from a clean
-  checkout of the landed commit, at the start of a session. Its flow ended
-  `SIGNOFF PASS` on release 1.1's RTL in the rehearsal reh, with setup
-  +0.104 ns, hold +0.029 ns, clock latency 3.199 ns, clock power 26.84 mW
-  and every project check passing but utilization, in 4 h 49 min at ten
-  threads. The hold margin (+0.029 ns against release 1.1's +0.028 ns) is
-  the thinnest figure.
 - Utilization (in `signoff/pending`): the regional tree takes about 78,600
   um2 (4.3%) of cells out of the block, so over the outline of RTL freeze
-  utilization was 50.4 to 50.7% (reh: 50.56%) against 53% within 1 point.
-  Two outlines re-sized to release 1.1's cell area with the tree
-  (2,674 x 1,910 um) missed a clock target: s1 spread every clock under
-  0.6 ns with a mean arrival of 3.630 ns on the skew check's reading (c8:
-  3.344, where sign-off read 3.199 on reh), and s2u had a mean of 3.499
-  ns and a routed spread of 0.70 ns. A third outline, 2,709 x 1,935 um
-  from the head's cell area (o1), reached 52.42% at global route, but the
-  lane bank row then cuts three regions and `clk` spread 0.79 ns there
-  with a late tail south of the row. The flow therefore keeps release
-  1.1's outline. The head's packer fill adds about 60,000 um2, which would
-  bring that outline to about 52% after the ECO
-  (`runs/placement_rtl_mends.rst`), on the edge of the target. If the
-  release run passes it, the pending row goes.
+  utilization was 50.56% after the ECO on release 1.1's RTL (reh) against
+  53% within 1 point. Three re-sized outlines each missed a clock target
+  (s1: mean arrival 3.630 ns; s2u: routed spread 0.70 ns; o1, 2,709 x
+  1,935 um: 0.79 ns at global route, `runs/clock_structure_flow.rst`), so
+  the flow keeps release 1.1's outline. With the mends' packer fill the
+  routed base of the release run at 2edad46 read 51.78% before its ECO;
+  no ECO of the mends has finished.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
-  ns from their capture registers. The skew check reports this figure
-  without failing on it (review finding CS-2 in `doc/design_review.rst`).
+  ns from their capture registers, and at global route of the release run
+  at 2edad46 the upper lane banks' pins 0.27 to 0.47 ns. With the tap
+  beside its branch (t1) every SRAM pin was within 0.2 ns at global route.
+  The skew check reports this figure without failing on it (review finding
+  CS-2 in `doc/design_review.rst`).
 - The layout and chain checks, corrected for the regional tree's gate
   copies, and the ECO's antenna step (98 diodes on 81 nets on reh, worst
   gate pin left at 89.9%) ran in the rehearsal, not yet in a release run.
@@ -230,7 +240,9 @@ What is open, in order of work:
   ECO and the electrical round each wait about 33 minutes for a 2-minute
   extraction.
 - The engine remains far above the plan's 26,000 synthesized cells, mostly
-  in the active-set unit.
+  in the active-set unit. With the mends, sign-off's size check counts
+  95,524 logic cells against its ceiling of 96,000 (release run at
+  2edad46, routed base; release 1.1: 90,533), so 476 cells are left.
 - The control unit's wait after the APB reset has no failing test; it is
   listed as a weakness in the test plan.
 - Release 1.1 has two cell inputs with no antenna margin:
