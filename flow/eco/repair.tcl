@@ -229,16 +229,34 @@ foreach session $sessions {
   }
 }
 file delete $hold_copy
+# A pin gets one delay cell for each 0.1 ns of its shortfall, but only while
+# its func setup slack in this session (slow and fast corners) stays above
+# the setup margin and one cell's slow delay (0.35 ns at 39 fF): on the
+# release run at 2edad46 the step ran after a balance of 584 buffers and
+# gave 403 cells without reading setup (runs/signoff_2edad46.rst). A pin
+# left short is reported, and sign-off's test-mode hold judges it.
+set test_hold_setup_floor 0.45
 set delay_cells 0
+set capped {}
 dict for {pin slack} $hold_slack {
   set count [expr {int(ceil(($hold_margin - $slack) / 0.1))}]
   for {set index 0} {$index < $count} {incr index} {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {[string is double -strict $setup] && $setup < $test_hold_setup_floor} {
+      dict set capped $pin [list $slack [expr {$count - $index}] $setup]
+      break
+    }
     insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_dlygate4sd1_1 \
       -buffer_name eco_test_hold -net_name eco_test_hold_net
     incr delay_cells
   }
 }
 puts "eco: test-mode hold, [dict size $hold_slack] pins under $hold_margin ns, $delay_cells delay cells"
+puts "eco: test-mode hold, [dict size $capped] pins held short by their func setup slack"
+dict for {pin entry} $capped {
+  lassign $entry slack missing setup
+  puts [format "eco: test-mode hold short at %s: hold %.3f ns, %d cells left out, func setup %.3f ns" $pin $slack $missing $setup]
+}
 
 # Slew and capacitance
 set electrical_margin 20
