@@ -145,11 +145,13 @@ H-tree to a tap in each of 16 regions, where copies of the group gates and
 enable gates sit, each with a local tree of fixed depth; where a row of
 SRAMs cuts a region, gate copies, parts and local trees stay on one side
 of it (zones); the tree builder builds only the APB registers' tree, and
-the upper clock nets route on Metal4 and Metal5. Its first whole `make
+the upper clock nets route on Metal4 and Metal5. Its one whole `make
 signoff` is the rehearsal reh (`runs/signoff_rehearsal_db0c127.rst`): a
-clean checkout of db0c127, the flow of the head on release 1.1's RTL,
-without the three mends above, so its figures do not stand in the table
-above. Its figures, slow corner unless stated:
+clean checkout of db0c127, the flow on release 1.1's RTL, without the
+three mends above, so its figures do not stand in the table above. The
+release run at 2edad46, with the mends, was stopped in its ECO, and t1 is
+the tap rule's trial on that run's placement. Figures, slow corner unless
+stated:
 
 | figure | release 1.1 | regional tree | run |
 |---|---|---|---|
@@ -167,6 +169,8 @@ above. Its figures, slow corner unless stated:
 | utilization over the core less the keep-out | 52.27% | 50.56% | reh |
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
 | routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u); at global route 0.792 ns slow, 3.281 ns (o1) | s1, s2u, o1 |
+| `clk` spread at global route, skew check, slow, typical, fast, on the mends' placement | - | 0.968, 0.772, 0.642 ns, median 3.436 ns (release run); 0.586, 0.455, 0.384 ns, median 3.542 ns (tap beside its branch) | release run at 2edad46, t1 |
+| routed `clk` before the ECO, sign-off's extraction, on the mends' placement | - | 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast; 584 balance buffers, setup -1.297 ns after the first repair round | release run at 2edad46 |
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
@@ -226,8 +230,10 @@ What is open, in order of work:
   The skew check reports this figure without failing on it (review finding
   CS-2 in `doc/design_review.rst`).
 - The layout and chain checks, corrected for the regional tree's gate
-  copies, and the ECO's antenna step (98 diodes on 81 nets on reh, worst
-  gate pin left at 89.9%) ran in the rehearsal, not yet in a release run.
+  copies, passed in the rehearsal and, utilization aside, on the routed
+  base of the release run at 2edad46 (16 chains of 663 to 664 flops); the
+  ECO's antenna step (98 diodes on 81 nets on reh, worst gate pin left at
+  89.9%) ran in the rehearsal only.
 - In release 1.1 the routed tree spreads clk by 1.15 ns before the ECO
   (3.950 to 5.102 ns slow), where the tree step left one target of 4.133
   ns on the placement estimate; the ECO's balance closes it with 697
