@@ -98,5 +98,51 @@ varied the same way (0.052, 0.128, 0.114 ns). A trunk that keeps clear of
 the macro rows was tried as s2 on a re-sized outline
 (``runs/clock_structure_flow.rst``, The outline) and is not in the flow.
 
-t1 was not routed in detail or signed off; the release run kept the flow
-of 2edad46.
+Detailed route of t1
+--------------------
+
+t1 then went through the flow's detailed route (eight threads, 51 min 42
+s, clean, no antenna violation), finish and sign-off's extraction for the
+ECO (``make electrical NUM_CORES=12`` in its work tree, scripts of
+556d7ff). The ECO's reading of ``clk`` on that extraction, against the
+release run's::
+
+    release run: eco: clk sinks from 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast before balancing
+                 clock balance: 584 buffers added towards 4.242 ns at the slow corner
+    t1:          eco: clk sinks from 3.460 to 4.176 ns slow, 1.686 to 2.098 ns fast before balancing
+                 clock balance: 704 buffers added towards 4.176 ns at the slow corner
+
+The routed spread fell from 1.033 to 0.716 ns slow (0.634 to 0.412 ns
+fast), but the whole tree came 0.25 ns later than at global route, and
+the late sinks are no longer behind one tap. Sinks after 3.9 ns on the
+same extraction, by tap:
+
+===============  =====  =============
+tap              sinks  after 3.9 ns
+===============  =====  =============
+(0, 2)           1,440  295
+(1, 0)           895    79
+(1, 1)           255    153
+(1, 2)           1,119  314
+(1, 3)           686    152
+(2, 0)           798    312
+(2, 1)           570    458
+(2, 2)           1,087  271
+(3, 1)           613    265
+others           2,102  48
+===============  =====  =============
+
+So the tap rule takes the H-tree's nets off the lane bank row and the
+global-route reading passes, but after detailed routing ``clk`` still
+spreads 0.716 ns, more than the ECO's balance is built for (0.45 ns before
+the latest sink), and the balance took more buffers than in the release
+run because more of the sinks lay before its threshold. The global-route
+reading, which matched sign-off's extraction on c8 (0.515 against 0.490
+ns slow, ``runs/clock_structure_flow.rst``), read t1's earliest sink 0.15
+ns and its latest 0.28 ns earlier than the ECO's reading of the
+extraction. The structure
+needs its upper nets' routes held (the trunk and H-tree wires as
+pre-routes, or legs in columns clear of macros as c10 tried) before the
+balance can trust the estimate on this placement; that is not yet tried.
+
+ECO_T1

@@ -54,8 +54,11 @@ was spread by 1.033 ns on sign-off's extraction of the routed base, the
 ECO's balance took 584 buffers, and setup was -1.297 ns after its first
 repair round. The tap rule of 0565462 puts such a tap beside its branch;
 on the same placement (trial t1, `runs/tap_placement.rst`) it brought the
-spread at global route from 0.968 to 0.586 ns and passed the skew check,
-but t1 has not been routed through sign-off. Sign-off's function checks
+spread at global route from 0.968 to 0.586 ns and passed the skew check
+there, but after detailed routing sign-off's extraction read `clk` from
+3.460 to 4.176 ns slow (0.716 ns), the ECO's balance again took 704
+buffers, and its setup repair started from -1.479 ns at the same W-file
+clock gate enable as the release run's. Sign-off's function checks
 (lock, design, bench, coverage, mutants) passed at b08e678 on the RTL of
 release 1.1, and the local CI run of 1ac7c9c passed them on the head's
 RTL.
@@ -170,7 +173,7 @@ stated:
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
 | routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u); at global route 0.792 ns slow, 3.281 ns (o1) | s1, s2u, o1 |
 | `clk` spread at global route, skew check, slow, typical, fast, on the mends' placement | - | 0.968, 0.772, 0.642 ns, median 3.436 ns (release run); 0.586, 0.455, 0.384 ns, median 3.542 ns (tap beside its branch) | release run at 2edad46, t1 |
-| routed `clk` before the ECO, sign-off's extraction, on the mends' placement | - | 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast; 584 balance buffers, setup -1.297 ns after the first repair round | release run at 2edad46 |
+| routed `clk` before the ECO, sign-off's extraction, on the mends' placement | - | 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast, 584 balance buffers, setup -1.297 ns after the first repair round (release run); 3.460 to 4.176 ns slow, 1.686 to 2.098 ns fast, 704 balance buffers, setup -1.479 ns before the repair (t1) | release run at 2edad46, t1 |
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
@@ -193,8 +196,9 @@ What is open, in order of work:
   from a clean checkout at the start of a session. The release run of
   2edad46 (`runs/signoff_2edad46.rst`) showed three faults of the flow on
   the mends' placement: the tap of the region east of the keep-out stood
-  across the lane bank row from its H-tree branch (mended at 0565462,
-  judged at global route in t1); the ECO's balance, built for a routed
+  across the lane bank row from its H-tree branch (mended at 0565462:
+  global route passes in t1, but its routed spread is still 0.716 ns); the
+  ECO's balance, built for a routed
   spread near the tree step's, delayed every branch more than 0.45 ns
   before a late sink by up to 0.81 ns (584 buffers); and the ECO's
   test-mode hold step gives a pin a delay cell for each 0.1 ns of its hold
