@@ -67,21 +67,42 @@ setup after the first round         +0.10 ns         -1.297 ns, 305
                                                      endpoints
 ==================================  ===============  ===============
 
-The worst endpoint before repair, the enable of a W-file clock gate, had
-+1.063 ns of setup slack on the routed base with sign-off's extraction
-(slow corner, ``func``, read in a session of its own). Between that
-reading and the repair the ECO ran its balance, a clock pin repeater, the
-test-mode hold step and its slew and capacitance buffering; which of them
-cost that endpoint 2.9 ns was not isolated, since the run was stopped
-before the ECO wrote its database. The balance delays every branch more
-than 0.45 ns before the latest sink to about 0.22 ns before it, so with
-the latest at 4.242 ns every branch before 3.79 ns was delayed to about
-4.02 ns, by up to 0.81 ns (the median sink was at 3.436 ns at global
-route). The test-mode hold step found 314 pins under 0.08 ns at the fast
-corner, the worst at -0.296 ns, and gave each one an
-``sg13g2_dlygate4sd1_1`` for every 0.1 ns of its shortfall without reading
-the pin's ``func`` setup slack. The ECO's design assumes a routed spread near the tree step's (reh:
-0.467 ns before balancing); this run had 1.033 ns.
+The worst endpoint before repair is the enable of a W-file clock gate.
+A diagnostic session ran the ECO script of 2edad46 on this run's routed
+base up to its setup repair (balance, clock pin slew, test-mode hold, slew
+and capacitance) and reported that path against the routed base with the
+same constraints and both corners loaded (slow corner shown)::
+
+    routed base                              after the ECO's steps before its repair
+    clock_tree_branch_13/X       1.705        clock_tree_branch_13/X        1.699
+                                              eco_clock_balance_1/X .. _4/X  2.188
+    u_aset/state[3]$_DFF_PN0_/CLK 3.759       u_aset/state[3]$_DFF_PN0_/CLK  4.175
+    u_aset/_34210_/Y             8.336        u_aset/_34210_/Y              8.753
+    fanout46066/X (buf_8)        8.801        fanout46066/X (buf_8)         9.218
+    load_slew46067/X (buf_8)     9.052        load_slew46067/X (buf_8)      9.416
+                                              fanout46710/X (buf_2)        10.124
+    wire46065/X (buf_8)          9.558        wire46065/X (buf_8)          11.356
+                                              fanout46704/X (buf_1)        11.884
+                                              fanout46702/X (buf_1)        12.623
+    .../g_unit[1].u_gate_body/u_cell/GATE     .../g_unit[1].u_gate_body/u_cell/GATE
+                                 9.710                                     12.664
+    slack                       +1.063        slack                        -1.851
+
+Two steps cost it the 2.9 ns. The balance put a chain of four buffers
+(0.49 ns) below an H-tree branch, which delayed the launching register by
+0.42 ns more than the gate, whose clock passes another branch. The ECO's
+slew and capacitance step (``repair_design`` at a 20% margin, which is not
+driven by timing) found the enable's net, which fans out to the gate's
+copies in several regions, over 80% of a limit and split it with an
+``sg13g2_buf_2`` and two ``sg13g2_buf_1``, adding 2.5 ns to the data path;
+``repair_timing`` then could not take them out again. The test-mode hold
+step put no cell on this path. The balance delays every branch more than
+0.45 ns before the latest sink to about 0.22 ns before it, so with the
+latest at 4.242 ns every branch before 3.79 ns was delayed to about 4.02
+ns, by up to 0.81 ns (the median sink was at 3.436 ns at global route).
+The ECO's design assumes a routed spread near the tree step's (reh: 0.467
+ns before balancing); this run had 1.033 ns. On reh the slew and
+capacitance step found 65 pins over 80% of a limit, here 105.
 
 Function checks on the routed base
 ----------------------------------

@@ -195,19 +195,23 @@ What is open, in order of work:
   clock structure: a release run of the head, `make signoff NUM_CORES=12`
   from a clean checkout at the start of a session. The release run of
   2edad46 (`runs/signoff_2edad46.rst`) showed three faults of the flow on
-  the mends' placement: the tap of the region east of the keep-out stood
-  across the lane bank row from its H-tree branch (mended at 0565462:
-  global route passes in t1, but its routed spread is still 0.716 ns); the
-  ECO's balance, built for a routed
-  spread near the tree step's, delayed every branch more than 0.45 ns
-  before a late sink by up to 0.81 ns (584 buffers); and the ECO's
-  test-mode hold step gives a pin a delay cell for each 0.1 ns of its hold
-  shortfall without reading its `func` setup slack. The worst endpoint went from +1.063 ns on
-  the routed base to -1.851 ns before the ECO's repair and -1.297 ns after
-  its first round, and which step cost it was not isolated. The trunk's
-  last net, straight across two SRAMs, read 0.146 to 0.310 ns of wire at
-  global route from one placement or tree to another, and every sink
-  moves with it.
+  the mends' placement. (1) The tap of the region east of the keep-out
+  stood across the lane bank row from its H-tree branch; mended at
+  0565462, after which global route passes in t1, but the routed spread is
+  still 0.716 ns slow. (2) The ECO's balance, built for a routed spread
+  near the tree step's, delayed every branch more than 0.45 ns before the
+  latest sink by up to 0.81 ns (584 buffers; 704 in t1), with chains high
+  in the H-tree. (3) The ECO's slew and capacitance step (`repair_design`
+  at a 20% margin, not driven by timing) split the fanout of a W-file
+  clock gate's enable, which reaches the gate's copies in several regions,
+  with weak buffers and added 2.5 ns to it; with the balance's 0.42 ns
+  that endpoint went from +1.063 ns on the routed base to -1.851 ns, and
+  `repair_timing` left -1.297 ns (release run) and -0.979 ns (t1) after
+  its first round. The ECO's test-mode hold step now reads `func` setup
+  before each delay cell (556d7ff; in t1 it held back none of 344 pins).
+  The trunk's last net, straight across two SRAMs, read 0.146 to 0.310 ns
+  of wire at global route from one placement or tree to another, and every
+  sink moves with it. None of (2) and (3) is mended yet.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
@@ -294,6 +298,7 @@ changed; the records say what each run found.
 | `flow/cts/gates_regional.tcl`, `clock_dump.tcl`, `clock_picture.py` | the regional structure as a trial script, and the clock picture | 8e80a8c | `runs/clock_structure_trials.rst`, `runs/clock_structure_flow.rst` |
 | `flow/cts/trunk_path.tcl`, `grt_unchain.tcl` | trunk clear of the macro rows (s2) and chain removal after global routing (s2u), each sourced from a hook as its header says | db0c127 | `runs/clock_structure_flow.rst`, The outline |
 | `flow/cts/structure.tcl` | report of each clock gate and the mux against their sinks, written for release 1.1's tree | 0807c78 | none |
+| `flow/eco/setup_diagnosis.tcl` | the ECO of 2edad46 up to its setup repair, then the W-file clock gate's path (the release run's worst endpoint) | the commit that adds it (its ECO part is that of 2edad46) | `runs/signoff_2edad46.rst`, ECO |
 | `flow/eco/grt_0703_case.tcl` | smallest ECO that shows GRT-0703 in the incremental global route | 53caa56 | `runs/grt_0703.rst` |
 | `flow/cts/mode_slack.sh` | setup and hold of a database in every mode, a corner a session | head | `runs/clock_tree_balance.rst` |
 
