@@ -34,7 +34,8 @@ of which has been through a whole `make signoff`:
 
 - release 1.2's clock structure (the regional tree, the test-mode clock
   constraints, the pre- and post-CTS hooks and the ECO among 27 files
-  changed since 8e80a8c), with a tap rule added at 0565462;
+  changed since 8e80a8c), with a tap rule added at 0565462 and the ECO's
+  test-mode hold step reading `func` setup since 556d7ff;
 - three RTL mends: the active-set unit keeps sum-to-one on ill-conditioned
   models and bright pixels (a Euclidean sum-to-one where 1^T s has
   drifted, and an exact output sum by the packer's fill; Unmixing,
@@ -58,10 +59,11 @@ spread at global route from 0.968 to 0.586 ns and passed the skew check
 there, but after detailed routing sign-off's extraction read `clk` from
 3.460 to 4.176 ns slow (0.716 ns), the ECO's balance again took 704
 buffers, and its setup repair started from -1.479 ns at the same W-file
-clock gate enable as the release run's. Sign-off's function checks
-(lock, design, bench, coverage, mutants) passed at b08e678 on the RTL of
-release 1.1, and the local CI run of 1ac7c9c passed them on the head's
-RTL.
+clock gate enable as the release run's. Sign-off's equiv, size,
+structure and rtl checks passed on the release run's routed netlist (size:
+95,524 logic cells of at most 96,000); its function checks (lock, design,
+bench, coverage, mutants) passed at b08e678 on the RTL of release 1.1, and
+in the local CI run of 1ac7c9c on the head's RTL.
 
 The one miss of release 1.0 (run `signoff-12`, 9dfb832: capacitance 303.4
 fF against 300 fF at `u_aset/_19750_/X`) is closed by the electrical round
