@@ -74,4 +74,4 @@ placement-ci,1ac7c9c,2730x1950,"legalized placement of the local CI run at the h
 reh,db0c127,2730x1950,"make signoff NUM_CORES=10 from a clean checkout of db0c127 (release 1.2's flow on release 1.1's RTL): SIGNOFF PASS, 29 checks; clock latency 3.199 ns, clock power 26.84 of 62.19 mW, 2 ECO balance buffers, skew 0.445 ns slow; layout check fails on utilization (50.56%); 4 h 49 min in all",0.1040,,0.1040,0.1040,0.0290,,0,118868,1723460,50.56,signoff_rehearsal_db0c127.rst
 outline-o1,b5d42e8,2709x1935,"outline from the head's expected cell area after the ECO (1,800,000 um2): utilization 52.42% at global route, but clk 3.089 to 3.882 ns (0.792 slow) with a late tail south of the lane bank row, which now cuts three regions; stopped in detailed routing",,,,,,0,,,,52.42,clock_structure_flow.rst
 release-2edad46,2edad46,2730x1950,"make signoff NUM_CORES=12 from a clean checkout, stopped in the ECO's second setup round: routed clean, but clk 3.209 to 4.242 ns slow on sign-off's extraction of the routed base (one region's tap across the lane bank row from its H-tree branch), 584 ECO balance buffers, setup -1.297 ns on 305 endpoints after the first repair round; utilization of the routed base 51.78%",-1.297,-135.5,,,,0,0,123441,1785671,51.78,signoff_2edad46.rst
-tap-t1,2edad46,2730x1950,"tree step and global route on a copy of the release run's placement with each tap on an SRAM moved beside its H-tree branch: skew check passes at global route (clk 0.586/0.455/0.384 ns, mean 3.547 ns), every SRAM pin within 0.2 ns of its capture registers",,,,,,0,,,,,tap_placement.rst
+tap-t1,2edad46,2730x1950,"tree step and global route (four threads) on a copy of the release run's placement with each tap on an SRAM moved beside its H-tree branch, then detailed route (eight threads) and the ECO: skew check passes at global route (clk 0.586/0.455/0.384 ns), but sign-off's extraction of the routed base reads clk 3.460 to 4.176 ns slow, 704 ECO balance buffers, setup -0.906 ns after every repair round (W-file candidates), hold +0.08 ns; stopped in the ECO's incremental route",-0.906,,,,0.08,0,,,,,tap_placement.rst

@@ -145,4 +145,29 @@ needs its upper nets' routes held (the trunk and H-tree wires as
 pre-routes, or legs in columns clear of macros as c10 tried) before the
 balance can trust the estimate on this placement; that is not yet tried.
 
-ECO_T1
+ECO of t1
+---------
+
+The ECO (scripts of 556d7ff, whose test-mode hold step reads ``func``
+setup before each delay cell) ran on t1's routed base::
+
+    worst slack max -3.78                       (routed base, before any step)
+    clock balance: 704 buffers added towards 4.176 ns at the slow corner
+    eco: test-mode hold, 344 pins under 0.08 ns, 400 delay cells
+    eco: test-mode hold, 0 pins held short by their func setup slack
+    eco: 102 pins over 80% of a slew or capacitance limit, 78 nets buffered at the driver
+           0* | ... |   -1.479 | ... |    338 | u_aset/u_wfile/g_unit\[1\].u_gate_body/u_cell/GATE
+        final | ... |   -0.979 | ... |    256 | u_aset/u_wfile/g_column\[10\].candidate\[211\]$_DFF_P_/D
+        final | ... |   -0.941 | ... |    327 | (second round)
+        final | ... |   -0.906 | ... |    196 | (after the rebuffer chains, without new buffers)
+    worst slack max -0.91
+    worst slack min 0.08
+    eco: 2977 nets to route again
+
+Setup stayed 0.906 ns short at the W-file's candidate registers after
+every repair round, so t1 was stopped in the ECO's incremental route. The
+test-mode hold cap held back no cell. Before any repair the routed base's
+worst setup slack in the ECO's session was -3.08 ns in the release run
+(at the W-file's candidate registers, in a session of its own with the
+same constraints) and -3.78 ns in t1, against -2.19 ns on reh; the flow
+repairs no timing between the tree step and the ECO.

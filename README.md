@@ -58,8 +58,9 @@ on the same placement (trial t1, `runs/tap_placement.rst`) it brought the
 spread at global route from 0.968 to 0.586 ns and passed the skew check
 there, but after detailed routing sign-off's extraction read `clk` from
 3.460 to 4.176 ns slow (0.716 ns), the ECO's balance again took 704
-buffers, and its setup repair started from -1.479 ns at the same W-file
-clock gate enable as the release run's. Sign-off's equiv, size,
+buffers, and its setup repair went from -1.479 ns (the same W-file clock
+gate enable as the release run's) to -0.906 ns at the W-file's candidate
+registers, where t1 was stopped. Sign-off's equiv, size,
 structure and rtl checks passed on the release run's routed netlist (size:
 95,524 logic cells of at most 96,000); its function checks (lock, design,
 bench, coverage, mutants) passed at b08e678 on the RTL of release 1.1, and
@@ -175,7 +176,7 @@ stated:
 | clock buffers after the tree step | 5,774 (195,835 um2) | 4,108 (120,179 um2) | c8 |
 | routed `clk` spread and mean arrival before the ECO on a re-sized outline (trials) | - | 0.575, 0.424, 0.337 ns, 3.630 ns (s1); 0.704 ns slow, 3.499 ns (s2u); at global route 0.792 ns slow, 3.281 ns (o1) | s1, s2u, o1 |
 | `clk` spread at global route, skew check, slow, typical, fast, on the mends' placement | - | 0.968, 0.772, 0.642 ns, median 3.436 ns (release run); 0.586, 0.455, 0.384 ns, median 3.542 ns (tap beside its branch) | release run at 2edad46, t1 |
-| routed `clk` before the ECO, sign-off's extraction, on the mends' placement | - | 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast, 584 balance buffers, setup -1.297 ns after the first repair round (release run); 3.460 to 4.176 ns slow, 1.686 to 2.098 ns fast, 704 balance buffers, setup -1.479 ns before the repair (t1) | release run at 2edad46, t1 |
+| routed `clk` before the ECO, sign-off's extraction, on the mends' placement | - | 3.209 to 4.242 ns slow, 1.515 to 2.149 ns fast, 584 balance buffers, setup -1.297 ns after the first repair round (release run); 3.460 to 4.176 ns slow, 1.686 to 2.098 ns fast, 704 balance buffers, setup -0.906 ns and hold +0.08 ns after every repair round (t1) | release run at 2edad46, t1 |
 
 Runs c6 and c8 are the tree step, global and detailed routing of the
 structure on the placement of 2982301 (c6 before the zones, c8 with them,
@@ -208,12 +209,14 @@ What is open, in order of work:
   clock gate's enable, which reaches the gate's copies in several regions,
   with weak buffers and added 2.5 ns to it; with the balance's 0.42 ns
   that endpoint went from +1.063 ns on the routed base to -1.851 ns, and
-  `repair_timing` left -1.297 ns (release run) and -0.979 ns (t1) after
-  its first round. The ECO's test-mode hold step now reads `func` setup
+  `repair_timing` left -1.297 ns after its first round (release run) and
+  -0.906 ns after every round (t1, at the W-file's candidate registers,
+  whose paths are the routed base's worst: -3.08 ns before any repair,
+  against reh's -2.19 ns). The ECO's test-mode hold step now reads `func` setup
   before each delay cell (556d7ff; in t1 it held back none of 344 pins).
   The trunk's last net, straight across two SRAMs, read 0.146 to 0.310 ns
   of wire at global route from one placement or tree to another, and every
-  sink moves with it. None of (2) and (3) is mended yet.
+  sink moves with it. Neither (2) nor (3) is mended yet.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
