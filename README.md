@@ -195,8 +195,10 @@ ran beside the session's other runs, at ten threads.
 What is open, in order of work:
 
 - The layout and sign-off of the three RTL mends with release 1.2's
-  clock structure: a release run of the head, `make signoff NUM_CORES=12`
-  from a clean checkout at the start of a session. The release run of
+  clock structure. The ECO's faults (2) and (3) below come first, judged
+  by the ECO alone on a routed base of the mends (`make eco`, about an
+  hour), then a release run of the head, `make signoff NUM_CORES=12` from
+  a clean checkout at the start of a session. The release run of
   2edad46 (`runs/signoff_2edad46.rst`) showed three faults of the flow on
   the mends' placement. (1) The tap of the region east of the keep-out
   stood across the lane bank row from its H-tree branch; mended at
