@@ -117,9 +117,13 @@ def place_macros(core, block):
         macros.append(Macro("basis", index, start + index * stride, y1 - basis_height, "R0"))
     basis_bottom = min(m.y for m in macros)
 
-    # Endmember pair above the keep-out, pins up, facing the basis row
+    # Endmember pair at the west edge, 40 um above the keep-out's top, pins up,
+    # facing the basis row: beside the orthogonalization unit that writes and
+    # reads them, and out of the way between the multiply-accumulate units of
+    # the active-set unit and its W file, whose paths missed setup with the
+    # pair centred over the keep-out
     stride = snap_up(wide_width + CHANNEL, TRACK_X)
-    start = max(x0, keep_centre - (stride + wide_width) / 2)
+    start = x0
     for index in range(2):
         macros.append(Macro("endm", index, start + index * stride, snap_up(keep_y1 + CHANNEL, TRACK_Y), "MX"))
 

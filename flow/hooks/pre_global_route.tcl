@@ -1,9 +1,10 @@
 # Global routing capacity by layer
 
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
-# Metal3 carries most horizontal signal wire in the channel between the bank
-# SRAMs and the endmember SRAMs east of the keep-out, where the tree at
-# 6cb41a2 left global routing short of horizontal tracks at a reserve of 0.5.
+# Metal3 carries most horizontal signal wire north of the upper bank SRAMs.
+# On the tree of 6cb41a2, whose floorplan had the endmember SRAMs centred over
+# the keep-out, the channel between the two rows was short of horizontal
+# tracks at a reserve of 0.5.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
