@@ -89,9 +89,9 @@ macro           lower left, um       orient  place and reason
 ``u_basis[0]``  287.52, 1,740.06     R0      flush with the top, pins down onto the
 ``u_basis[1]``  1,112.16, 1,740.06           orthogonalization unit, the pair
                                              centred over the keep-out
-``u_endm[0]``   655.20, 847.56       MX      40 um above the keep-out, pins up to
-``u_endm[1]``   1,112.16, 847.56             the same unit, centred over the
-                                             keep-out
+``u_endm[0]``   15.36, 847.56        MX      at the west edge, 40 um above the
+``u_endm[1]``   472.32, 847.56               keep-out's top, pins up to the same
+                                             unit, clear of the active-set unit
 ``u_gram``      2,298.24, 1,488.48   R0      at the east edge, 60 um under the basis
                                              row (basis pins face its back), pins
                                              down to the active-set unit and the
@@ -328,11 +328,12 @@ RTL the flow's rehearsal reh measured 3.199 ns and 26.84 mW
 buffers, 1,580 are the balance's chains, which is where power can still be
 saved.
 
-The structure's figures move with the route of its trunk. The trunk's last
-net runs straight up at x = 1,359 um across the lane 1 bank and the
-eastern endmember SRAM, over which only Metal5 (horizontal) is free, so
-global routing takes it round them through what the channels leave: that
-one net read 0.146 ns on reh, 0.247 ns on the release run's placement of
+The structure's figures move with the route of its trunk. With the
+endmember SRAMs centred over the keep-out (the floorplan before ed0108e),
+the trunk's last net ran straight up at x = 1,359 um across the lane 1
+bank and the eastern endmember SRAM, over which only Metal5 (horizontal)
+is free, so global routing took it round them through what the channels
+left: that one net read 0.146 ns on reh, 0.247 ns on the release run's placement of
 2edad46 and 0.310 ns in trial t1 on the same placement, and every sink
 moves with it (``runs/tap_placement.rst``). On the mends' placement the
 median arrival at global route is 3.44 to 3.54 ns, against 3.21 ns on

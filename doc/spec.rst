@@ -517,8 +517,9 @@ blockage, routing blockages on Metal1 to Metal5 and no rows.
 region              contents
 ==================  ========================================================
 north edge          ``u_basis[0..1]`` flush with the top, pins down
-above the keep-out  ``u_endm[0..1]``, pins up, with the orthogonalization
-                    unit between them and the basis row
+northwest           ``u_endm[0..1]`` at the west edge above the keep-out's
+                    top, pins up, with the orthogonalization unit between
+                    them and the basis row
 northeast           ``u_gram`` under the basis row at the east edge, pins
                     down to the active-set unit and the output FIFO
 east of the         the lanes, with the banks of even lanes on the south
