@@ -79,3 +79,6 @@ placement-d70,0536671,2730x1950,"placement of the head with PLACE_DENSITY 0.70 (
 placement-f1,0536671,2730x1950,"placement of the head with the W file in an exclusive fence east of the endmember SRAMs (three threads), ideal clocks: W file -0.16 ns, but the rest of the active-set unit -1.81 ns; not taken",-1.81,-550.9,,,,,,,,,wfile_paths.rst
 placement-f2,0536671,2730x1950,"placement of the head with the W file and the eight multiply-accumulate units in one exclusive fence (three threads): 179 cells not legalized; -2.94 ns and -1213.1 ns TNS after resizing (release run -1.66, -274.5); not taken",-2.94,-1213.1,,,,,,,,,wfile_paths.rst
 trial-t2,0536671,2730x1950,"make signoff NUM_CORES=12 in a work tree of the head with slew and capacitance repaired on the global routes before detailed routing (fdf01d0): placement bit for bit the release run's, routed clean; routed base -0.88 ns before the ECO (t1 -3.78), clk 3.406 to 4.130 ns slow, 724 ECO balance buffers; first ECO setup round -0.894 ns at the W file's ring registers; stopped in the second round",-0.894,,,,,0,0,123648,,,wfile_paths.rst
+placement-e1,bb8fbcb,2730x1950,"placement of the head with four timing-driven passes in global placement (reweights at overflow 79 64 49 35 25 19, net weight up to 5; four threads), ideal clocks: worse; not taken",-1.92,-372.2,,,,,,,,,wfile_paths.rst
+placement-e2,ed0108e,2730x1950,"placement with the endmember SRAMs at the west edge (four threads), ideal clocks: W file's worst -0.25 ns, 77 violating endpoints (release run 206); taken",-0.56,-20.2,,,,,,,,,wfile_paths.rst
+placement-e3,ed0108e,2730x1950,"placement with the endmember SRAMs at the west edge and e1's timing-driven passes (four threads), ideal clocks: count_mantissa -2.66 ns; not taken",-2.66,-45.6,,,,,,,,,wfile_paths.rst

@@ -165,12 +165,53 @@ and not the electrical state of the routed base. The run was stopped at
 incremental route, the electrical round and sign-off did not run, and
 nothing of t2 is signed off.
 
+The endmember SRAMs at the west edge
+------------------------------------
+
+Three placements of the same synthesized netlist (the release run's, bit
+for bit the head's), each at four threads, judged on the legal placement
+(``3_place``) on the placement estimate with ideal clocks, as above:
+
+- e1: the release run's floorplan, global placement with
+  ``-timing_driven_net_reweight_overflow {79 64 49 35 25 19}`` and
+  ``-timing_driven_net_weight_max 5``, four timing-driven passes in place
+  of two;
+- e2: the endmember SRAMs at the west edge of the core, 40 um above the
+  keep-out's top as before (x 15 to 889 um), global placement as in the
+  flow;
+- e3: both.
+
+===============================  ==========  ==========  =========  ===========
+placement                        worst       TNS         violating  of them in
+                                 setup                   endpoints  the W file
+===============================  ==========  ==========  =========  ===========
+release run (12 threads)         -0.93 ns    -78.8 ns    206        156
+e1, more reweights               -1.92 ns    -372.2 ns   742        294
+e2, endmember SRAMs west         -0.56 ns    -20.2 ns    77         14
+e3, both                         -2.66 ns    -45.6 ns    105        22
+===============================  ==========  ==========  =========  ===========
+
+In e2 the W file's centre moved from (993, 1,309) to (1,218, 1,378) um,
+into the space that the SRAMs left, and its worst endpoint reads -0.25 ns
+(``diagonal_entry[184]``). The worst endpoints are now ``s_sum`` (-0.56
+ns, behind an ``sg13g2_inv_1`` of 1.3 ns on a wide fanout, which the
+repair after the tree sizes) and the wide results into ``s`` (-0.37 ns).
+Five of the eight units still sit south of the upper lane bank row (y 579
+to 650 um). In global placement's last timing-driven pass, at overflow
+0.19, the worst slack read -0.17 ns, against -0.80 ns on the release run.
+The extra reweights pulled the W file further west in e1 (centre at x 887
+um) and put ``count_mantissa`` 2.66 ns short in e3. The layout picture of
+e2's placement is ``runs/trial_e2.png``.
+
+Taken at ed0108e: the endmember SRAMs at the west edge, with global
+placement as before.
+
 Not done
 --------
 
 - A placement of the active-set unit that keeps the W file, the eight
   units and the registers that their results load together; f1 and f2
-  are the only fences tried.
+  are the only fences tried, and e2 moves the SRAMs, not the units.
 - Hold after the ECO on t2, its routing, and the electrical round.
 - The test-mode hold step's delay cells at output ports (2765699,
   d1d8db7) have run in t2's ECO only, up to its setup repair.
