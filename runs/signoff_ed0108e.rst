@@ -1,0 +1,127 @@
+Release run at ed0108e: setup 0.36 ns short after the ECO
+=========================================================
+
+``make signoff NUM_CORES=12`` in a new clone of ed0108e beside the locked
+limits, with an empty build folder, started at 08:28 UTC. It is the
+second layout of the three RTL mends, and the first with the endmember
+SRAMs at the west edge (ed0108e, ``runs/wfile_paths.rst``). The base flow
+routed clean, the tree step met setup on the placement estimate, and the
+ECO took setup on sign-off's extraction of the routed base from -1.47 to
+-0.36 ns, where its repair stopped: the paths that are left run from
+multiply-accumulate units placed south of the upper lane bank row round
+the row's east end. Nothing of this run is signed off. The checkout was
+not moved during the run.
+
+Base flow
+---------
+
+Synthesis gave the netlist of the release run at 2edad46 bit for bit
+(same checksum), and the legal placement is bit for bit that of trial e2
+(four threads), so global placement gave the same result at 4 and 12
+threads here.
+
+=============================  ============  ====================
+stage                          this run      release run, 2edad46
+=============================  ============  ====================
+synthesis                      2 min 52 s    2 min 57 s
+global placement               8 min 56 s    -
+placement in all               about 11 min  about 12 min
+clock tree                     14 min 51 s   18 min 46 s
+global route                   12 min 2 s    8 min 27 s
+detailed route (with the       53 min 11 s   46 min 21 s
+repair before it)
+report and GDS                 about 8 min   about 9 min
+sign-off parasitics for ECO    about 28 min  28 min
+ECO                            from 10:44
+=============================  ============  ====================
+
+=========================================  ==============================
+figure                                     this run
+=========================================  ==============================
+placement, ideal clocks, worst setup, TNS  -0.56 ns, -20.2 ns (77
+                                           endpoints)
+tree step, placement estimate, after its   setup +0.02 ns, hold +0.05 ns
+repair
+global route                               no overflow, 29.29% of the
+                                           resources, 8,922,859 um
+global-route estimate before detailed      -4.69 ns, then -1.78 ns after
+routing (repair_design on the global       195 buffers in 131 nets and 29
+routes)                                    cells resized; hold -0.48 ns
+detailed route                             0 violations, 6,875,992 um, 0
+                                           antenna violations left
+routed base                                122,486 cells
+                                           (``runs/signoff_ed0108e.png``)
+=========================================  ==============================
+
+ECO
+---
+
+Sign-off's extraction of the routed base, read by the ECO::
+
+    worst slack max -1.47
+    worst slack min -0.13
+    tns max -28.37
+    eco: clk sinks from 2.646 to 3.269 ns slow, 1.205 to 1.583 ns fast before balancing
+    clock balance: 738 buffers added towards 3.269 ns at the slow corner
+    eco: test-mode hold at port scan_phase 0.046 ns, delay cells at output10898/A
+    eco: test-mode hold, 275 pins under 0.08 ns, 302 delay cells
+    eco: test-mode hold, 0 pins held short by their func setup slack
+    eco: 23 pins over 80% of a slew or capacitance limit, 18 nets buffered at the driver
+    [INFO RSZ-0094] Found 129 endpoints with setup violations.
+           0* | ... |   -0.811 | ... |    129 | u_aset/u_wfile/g_unit\[6\].g_gate_tail\[1\]...
+        final | ... |   -0.577 | ... |    185 | u_aset/a\[271\]$_DFF_P_/D
+    [INFO RSZ-0094] Found 185 endpoints with setup violations.
+        final | ... |   -0.382 | ... |    152 | u_aset/u_wfile/g_column\[11\].candidate\[136\]$_DFF_P
+    worst slack max -0.38
+    rebuffer chains: 189 of 189 cells in chains longer than 4 taken out
+        final | ... |   -0.362 | ... |     62 | u_aset/u_wfile/g_column\[11\].candidate\[136\]$_DFF_P
+    worst slack max -0.36
+    worst slack min 0.08
+    tns max -7.78
+    eco: 2402 nets to route again
+    eco: antenna round 1, 24 violations
+    eco: antenna round 2, 2 violations
+    eco: antenna round 3, 0 violations
+
+The routed base's 122 endpoints under 0 ns on sign-off's extraction (read
+in a session of its own, slow corner, ``func``): 15 at
+``g_mac[*].u_mac/scaled`` (worst -1.47 ns), 47 W-file ring registers and
+17 diagonal entries (-0.41 ns), 11 W-file tail clock gates (-0.51 ns), 10
+``s`` and 11 ``a`` registers, and a few more in the units. The worst
+two, with cell places in um::
+
+    u_aset/g_mac[5].u_mac/scaled[17]: -1.47 ns
+      product_shift[1]$_DFF_P_/Q                 (1,943,   813)
+      ... g_mac[5] shifter cells                 (1,385 to 1,489,  616 to 643)
+      g_mac[5].u_mac/_4290_ (sg13g2_o21ai_1)     (1,489,   643)   +2.267 ns
+      wire45154 .. wire45151 (sg13g2_buf_8)      (2,236, 643) (2,538, 824) (2,210, 873) (1,851, 877)
+      g_mac[5].u_mac/scaled[17]$_DFF_P_/D        (1,502,   820)
+
+    u_aset/u_wfile/g_column[11].candidate[136]: -0.41 ns
+      g_mac[4].u_mac/scaled[1]$_DFF_P_/Q         (1,862,   627)
+      ... subtraction                            (1,858,   650)
+      g_mac[4].u_mac/wire45218 .. wire45216      (2,154, 650) (2,490, 809) (2,185, 843)   0.84 ns
+      ... subtraction and saturation             (1,860 to 1,718,  816 to 854)
+      place34040 .. place34038                   (1,607, 1,013) to (1,326, 1,017)
+      g_column[11].candidate[136]$_DFF_P_/D      (1,243, 1,542)
+
+Both run from a unit's cells south of the upper lane bank row (y 688 to
+807 um, x 1,257 to 2,325 um) to cells of the same unit north of it, 180
+um away, and their routes go round the row's east end, since its 40 um
+channels are full: the buffers that the repair before detailed routing put
+on those nets (``wire*``) stand at x 2,154 to 2,538 um. After the ECO's
+slew and capacitance step (18 nets buffered at their drivers) the worst
+endpoint read -0.811 ns at a W-file tail clock gate, so the first path was
+no longer the worst, and the setup repair took the rest down to -0.36 ns;
+the detour is what is left. On the
+placement, five of the eight units sat with most of their cells in the
+band between the lanes and the upper bank row (about 8,000 cells there).
+Trial e4 (``runs/wfile_paths.rst``) moves both bank rows to the core's
+east edge, which opens a corridor of 430 um between the keep-out and the
+upper row.
+
+Not done
+--------
+
+- This record is written while the run goes on; the electrical round and
+  sign-off had not ended when it was committed.
