@@ -206,12 +206,76 @@ e2's placement is ``runs/trial_e2.png``.
 Taken at ed0108e: the endmember SRAMs at the west edge, with global
 placement as before.
 
+The lane bank rows at the east edge
+-----------------------------------
+
+The release run at ed0108e (``runs/signoff_ed0108e.rst``) ended its ECO
+0.36 ns short on paths from units whose cells sat in the band between the
+lanes and the upper lane bank row: their nets to the rest of the unit
+went round the row's east end. Three trials on ed0108e's floorplan, each
+from the same synthesized netlist:
+
+- e4: both bank rows flush with the core's east edge (x 1,646.88 to
+  2,714.6 um), which opens a corridor of 430 um between the keep-out and
+  the upper row's west end; two threads for placement, three for the tree
+  step and global route;
+- e5: the channels between the banks widened from 40 to 100 um, the rows
+  starting 40 um east of the keep-out as before (two threads);
+- e6: e4's floorplan with the projection array in an exclusive fence
+  between the bank rows and south-west of them (three threads).
+
+=======================  ===========  ===========  ==================================
+trial                    placement,   tree step,   global-route estimate after the
+                         ideal        placement    repair before detailed routing:
+                         clocks       estimate     worst, TNS, endpoints, hold
+=======================  ===========  ===========  ==================================
+release run at ed0108e   -0.56 ns,    +0.02 ns     -1.78 ns, -702.7 ns, 1,421,
+                         -20.2 ns                  hold -0.48 ns
+e4, rows at the east     -0.24 ns,    -0.33 ns     -1.52 ns, -309.6 ns, 855,
+edge                     -2.0 ns                   hold -0.14 ns
+e5, 100 um channels      -0.83 ns,    -            -
+                         -114.8 ns
+e6, e4 and a fence       failed       -            -
+=======================  ===========  ===========  ==================================
+
+e6's detailed placement stopped with DPL-0036: 388 cells, buffers and
+lane cells at the fence's edges, found no legal place.
+
+The global-route figures are the repair before detailed routing
+(``flow/hooks/pre_detail_route.tcl``) replayed in a session of its own on
+each run's global-route database, three threads; on e4 it read -1.89 ns
+before the repair and put 129 buffers on 107 nets. Global route had no
+overflow on either (e4: 29.36% of the resources, 8,934,055 um).
+
+On e4's placement the W file holds 19 of the 20 violating endpoints
+(-0.24 ns), and most units sit in the corridor or west of it. One unit
+(``g_mac[1]``, centre (1,746, 624) um) still sits under the upper row: it
+gives the worst path at the tree step, from ``g_mac[1].u_mac/base_held[0]``
+at (1,848, 635) um to ``diagonal_entry[235]`` at (1,025, 1,259) um, with
+1.5 ns in an ``sg13g2_o21ai_1`` driving the estimate's straight wire
+across the row. At global route, which routes round the row, e4 has 566
+fewer violating endpoints than the release run, and the W file's ring
+registers read -0.94 ns against -1.77 ns; its worst are the W file's tail
+clock gates (-1.52 ns, release run -1.78 ns), whose enables the ECO
+repaired first on the release run. Outside the active-set unit e4 reads
+-0.71 ns at ``u_ortho/u_dp/acc`` and -0.27 ns at the lanes' ``product``
+registers. The tree step reads worse on e4 than on the release run
+(-0.33 against +0.02 ns, 38 W-file endpoints), which the placement
+estimate, drawing nets straight across the row, does not explain; it is
+left to the routed base.
+
+The layout picture of e4's placement is ``runs/trial_e4.png``. Taken at
+the commit after b12f8c3 that moves the rows: e4's floorplan, judged at
+global route. e4 has not been routed.
+
 Not done
 --------
 
 - A placement of the active-set unit that keeps the W file, the eight
   units and the registers that their results load together; f1 and f2
-  are the only fences tried, and e2 moves the SRAMs, not the units.
+  are the only fences tried on the unit, and e2 and e4 move SRAMs, not
+  the units.
+- e4 past global route: detailed routing, the ECO and sign-off.
 - Hold after the ECO on t2, its routing, and the electrical round.
 - The test-mode hold step's delay cells at output ports (2765699,
   d1d8db7) have run in t2's ECO only, up to its setup repair.

@@ -37,7 +37,9 @@ of which has been through a whole `make signoff`:
   changed since 8e80a8c), with a tap rule added at 0565462, the ECO's
   test-mode hold step reading `func` setup since 556d7ff, and slew and
   capacitance repaired on the global routes before detailed routing since
-  fdf01d0;
+  fdf01d0, the endmember SRAMs at the west edge of the core since
+  ed0108e, and the lane bank rows at its east edge since the commit after
+  f00e7e3;
 - three RTL mends: the active-set unit keeps sum-to-one on ill-conditioned
   models and bright pixels (a Euclidean sum-to-one where 1^T s has
   drifted, and an exact output sum by the packer's fill; Unmixing,
@@ -67,7 +69,16 @@ the head's flow with slew and capacitance repaired on the global routes
 before detailed routing (fdf01d0) at 12 threads on the same placement: it
 routed clean, and its routed base read -0.88 ns of setup before the ECO
 against t1's -3.78 ns; its ECO's first setup round still ended 0.894 ns
-short at the W file's ring registers, and t2 was stopped there. Sign-off's equiv, size,
+short at the W file's ring registers, and t2 was stopped there. The
+second release run, `make signoff NUM_CORES=12` from a clean checkout of
+ed0108e (record `runs/signoff_ed0108e.rst`), moved the endmember SRAMs
+out of the active-set unit's way: the tree step met setup (+0.02 ns on
+the placement estimate), it routed clean, and the ECO took setup on
+sign-off's extraction of the routed base from -1.47 to -0.36 ns (hold
++0.08 ns), where its repair stopped on paths that run round the east end
+of the upper lane bank row from multiply-accumulate units placed south of
+it. Its electrical round and sign-off had not ended when this was
+written. Sign-off's equiv, size,
 structure and rtl checks passed on the release run's routed netlist (size:
 95,524 logic cells of at most 96,000); its function checks (lock, design,
 bench, coverage, mutants) passed at b08e678 on the RTL of release 1.1, and
@@ -202,28 +213,25 @@ ran beside the session's other runs, at ten threads.
 What is open, in order of work:
 
 - The layout and sign-off of the three RTL mends with release 1.2's
-  clock structure. What misses is setup on the W file's paths
-  (`runs/wfile_paths.rst`): the mends' placement, bit for bit the head's,
-  puts the W file 1,000 um west of the rest of the active-set unit and
-  north of the endmember SRAMs, and five of the eight multiply-accumulate
-  units south of the upper lane bank row, so each unit's result crosses
-  SRAMs to reach the ring registers: -0.93 ns on the placement and -0.775
-  ns at the tree step, where reh met by 0.03 ns. Slew and capacitance
-  repair on the global routes (fdf01d0) took the routed base from -3.78 ns
-  (t1) to -0.88 ns (t2), but t2's ECO still ended its first setup round
-  0.894 ns short at the ring registers (t1: -0.979 ns). Fences tried on the placement moved the
-  miss elsewhere (the W file alone: W file -0.16 ns, the rest of the unit
-  -1.81 ns; the W file with the units: -2.94 ns), and splitting the units'
-  subtraction at bit 16 costs about 200 cells a unit, over the size
-  check's ceiling (95,524 of 96,000 cells). Next: the active-set unit
-  placed as one group with the endmember SRAMs out of its way, judged on
-  the placement against -0.93 ns and -78.8 ns TNS; then the ECO on its
-  routed base (the ECO's balance, 724 buffers on t2 for a routed spread of
-  0.724 ns, and its slew and capacitance step, both found at 2edad46, are
-  still as they were); then `make signoff NUM_CORES=12` from a clean
-  checkout at the start of a session. The trunk's last net, straight
-  across two SRAMs, read 0.146 to 0.310 ns of wire at global route from
-  one placement or tree to another.
+  clock structure. What misses is setup in the active-set unit. On the
+  floorplan before ed0108e the placement put the W file 1,000 um west of
+  the rest of the unit, north of the endmember SRAMs (-0.93 ns on the
+  placement, `runs/wfile_paths.rst`); with the SRAMs at the west edge
+  (ed0108e) the placement reads -0.56 ns and -20.2 ns TNS, and the release
+  run at ed0108e ended its ECO at -0.36 ns (`runs/signoff_ed0108e.rst`).
+  What is left is the units whose cells sit in the band between the lanes
+  and the upper lane bank row: their nets to the rest of the unit go round
+  the row's east end, since its 40 um channels are full. The head puts
+  both bank rows at the core's east edge, which leaves a corridor of 430
+  um between the keep-out and the upper row (trial e4,
+  `runs/wfile_paths.rst`): placement -0.24 ns and -2.0 ns TNS; at the tree
+  step -0.33 ns against the release run's +0.02 ns; on the global routes,
+  after the repair before detailed routing, -1.52 ns, -309.6 ns TNS and
+  855 endpoints against -1.78 ns, -702.7 ns and 1,421. e4 has not been
+  routed, and one unit still sits under the upper row. Next: `make signoff
+  NUM_CORES=12` from a clean checkout of the head at the start of a
+  session. The ECO's balance (738 buffers at ed0108e for a routed spread
+  of 0.62 ns) is still as it was.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
