@@ -265,8 +265,7 @@ estimate, drawing nets straight across the row, does not explain; it is
 left to the routed base.
 
 The layout picture of e4's placement is ``runs/trial_e4.png``. Taken at
-the commit after b12f8c3 that moves the rows: e4's floorplan, judged at
-global route. e4 has not been routed.
+6504055: e4's floorplan, judged at global route. e4 has not been routed.
 
 Not done
 --------

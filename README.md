@@ -38,8 +38,7 @@ of which has been through a whole `make signoff`:
   test-mode hold step reading `func` setup since 556d7ff, and slew and
   capacitance repaired on the global routes before detailed routing since
   fdf01d0, the endmember SRAMs at the west edge of the core since
-  ed0108e, and the lane bank rows at its east edge since the commit after
-  f00e7e3;
+  ed0108e, and the lane bank rows at its east edge since 6504055;
 - three RTL mends: the active-set unit keeps sum-to-one on ill-conditioned
   models and bright pixels (a Euclidean sum-to-one where 1^T s has
   drifted, and an exact output sum by the packer's fill; Unmixing,
