@@ -85,3 +85,5 @@ placement-e3,ed0108e,2730x1950,"placement with the endmember SRAMs at the west e
 placement-e4,b12f8c3,2730x1950,"both lane bank rows flush with the core's east edge (two threads for placement), ideal clocks: 20 violating endpoints, 19 in the W file; tree step -0.33 ns (three threads); global route no overflow, 29.36%; estimate after the repair before detailed routing -1.52 ns, -309.6 ns TNS, 855 endpoints, hold -0.14 ns (release run at ed0108e -1.78, -702.7, 1,421, -0.48); taken",-0.24,-2.0,,,,0,,,,,wfile_paths.rst
 placement-e5,b12f8c3,2730x1950,"channels between the lane banks 100 um (two threads), ideal clocks: worse; not taken",-0.83,-114.8,,,,,,,,,wfile_paths.rst
 placement-e6,b12f8c3,2730x1950,"e4's floorplan with the projection array in an exclusive fence (three threads): detailed placement failed with DPL-0036, 388 cells not placed; not taken",,,,,,,,,,,wfile_paths.rst
+placement-e7,6504055,2730x1950,"e4's floorplan with a placement blockage at 30% density under the upper lane bank row (three threads), ideal clocks: W file -0.05 ns, but lane 1's bank inputs -1.30 ns; not taken",-1.30,-4.35,,,,,,,,,wfile_paths.rst
+placement-e8,6504055,2730x1950,"e4's floorplan with a hard placement blockage 60 um clear of the upper lane bank row (three threads), ideal clocks: W file worst; not taken",-0.69,-7.52,,,,,,,,,wfile_paths.rst

@@ -264,6 +264,19 @@ registers. The tree step reads worse on e4 than on the release run
 estimate, drawing nets straight across the row, does not explain; it is
 left to the routed base.
 
+Two more placements on e4's floorplan (three threads) kept the band under
+the upper row free of cells:
+
+- e7, a placement blockage at a maximum density of 30% from y 420 to 688
+  um under the row (x 1,647 to 2,714 um): the band came out empty, the W
+  file read -0.05 ns, but the odd lanes' bank inputs missed (``A_MEN`` of
+  lane 1's bank -1.30 ns, its ``A_ADDR`` up to -1.21 ns), since the
+  lanes' logic could no longer sit by the banks' pins;
+- e8, a hard blockage from y 420 to 628 um, 60 um clear of the row: -0.69
+  ns and -7.5 ns TNS, 58 endpoints, the W file worst.
+
+Neither is taken.
+
 The layout picture of e4's placement is ``runs/trial_e4.png``. Taken at
 6504055: e4's floorplan, judged at global route. e4 has not been routed.
 
