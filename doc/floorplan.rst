@@ -96,9 +96,8 @@ macro           lower left, um       orient  place and reason
                                              row (basis pins face its back), pins
                                              down to the active-set unit and the
                                              output FIFO
-``u_bank[l]``   1,646.88 + 276.96    MX, R0  lanes east of the keep-out, the rows
-                x floor(l / 2);              flush with the core's east edge,
-                                             one column per lane pair: even lanes on
+``u_bank[l]``   1,257.12 + 276.96    MX, R0  lanes beside the keep-out on its east,
+                x floor(l / 2);              one column per lane pair: even lanes on
                 15.12 (even l) or            the core's south edge pins up, odd
                 688.38 (odd l)               lanes with their tops level with the
                                              keep-out's top pins down, lanes 0 and 1
@@ -108,15 +107,10 @@ macro           lower left, um       orient  place and reason
 ==============  ===================  ======  ==========================================
 
 Each row of banks needs 3 x 276.96 + 236.8 = 1,068 um (a bank is 236.8 um
-wide, and the 40 um channel is rounded up to the track grid), and ends at
-the core's east edge, which leaves a corridor of 430 um between the
-keep-out and the row's west end. With the rows 40 um east of the keep-out
-(the floorplan before the commit that moved them), multiply-accumulate
-units of the active-set unit placed in the band under the upper row
-reached the rest of the unit only round the row's east end, since the
-channels between its banks were full (``runs/signoff_ed0108e.rst``). On a
-core too narrow for the row the check above fails. The lanes lie between
-the two bank rows and west of them up to the keep-out, where the package
+wide, and the 40 um channel is rounded up to the track grid), and sits
+40 um east of the keep-out. On a narrower core the script pulls the row
+west until it ends at the core edge, and the check above then fails. The
+lanes lie between the two bank rows, beside the keep-out, where the package
 thermal model puts the hottest logic. The band bus from the pixel buffer
 has to pass south of the keep-out to reach them, since no signal may cross
 it.
@@ -154,7 +148,7 @@ west       ``s_axis_*``                 the keep-out's height, 557.5 to
 east       ``m_axis_*``                 847.16 to 1,448.48 um, 40 um
                                         clear of the upper bank row and
                                         of ``u_gram``
-south      ``apb_*``, ``clk``,          55.36 to 1,606.88 um, from 40 um
+south      ``apb_*``, ``clk``,          55.36 to 1,217.12 um, from 40 um
            ``rst_n``, ``test_mode``,    inside the core's west edge to
            ``scan_en``,                 40 um west of the lane banks
            ``scan_phase``,
@@ -164,7 +158,7 @@ south      ``apb_*``, ``clk``,          55.36 to 1,606.88 um, from 40 um
 Clock structure
 ---------------
 
-``clk`` enters on the south edge at x = 1,139.04 um (Metal2) and reaches about
+``clk`` enters on the south edge at x = 866.88 um (Metal2) and reaches about
 10,130 register and SRAM clock pins through the four group gates of
 ``emu_clkrst``, 117 enable gates (``sg13g2_slgcp_1``) and six second-level
 gates in the orthogonalization datapath. A group is made of whole units
@@ -342,10 +336,8 @@ is free, so global routing took it round them through what the channels
 left: that one net read 0.146 ns on reh, 0.247 ns on the release run's placement of
 2edad46 and 0.310 ns in trial t1 on the same placement, and every sink
 moves with it (``runs/tap_placement.rst``). On the mends' placement the
-median arrival at global route was 3.44 to 3.54 ns, against 3.21 ns on
-reh's. With the endmember SRAMs at the west edge and the bank rows at the
-east edge, the trunk's upright leg at x = 1,365 um runs up the corridor
-between the keep-out and the upper bank row, and crosses no SRAM.
+median arrival at global route is 3.44 to 3.54 ns, against 3.21 ns on
+reh's.
 
 Power grid
 ----------

@@ -523,9 +523,8 @@ northwest           ``u_endm[0..1]`` at the west edge above the keep-out's
 northeast           ``u_gram`` under the basis row at the east edge, pins
                     down to the active-set unit and the output FIFO
 east of the         the lanes, with the banks of even lanes on the south
-keep-out            edge (pins up) and those of odd lanes in a row level
-                    with the keep-out's top (pins down), both rows at the
-                    core's east edge
+keep-out            edge (pins up) and those of odd lanes in a row beside
+                    the keep-out (pins down)
 west                ``u_pixbuf`` below the keep-out, pins up to ingress and
                     the extreme tracker
 south               APB registers, control and ``emu_clkrst``

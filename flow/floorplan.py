@@ -130,15 +130,11 @@ def place_macros(core, block):
     # Gram memory in the east under the basis row, pins down to the active-set unit
     macros.append(Macro("gram", 0, snap_down(x1 - wide_width, TRACK_X), basis_bottom - PIN_CHANNEL - wide_height, "R0"))
 
-    # Lane banks east of the keep-out: even lanes on the south edge pins up,
-    # odd lanes above the lanes pins down, lanes 0 and 1 at the west end. The
-    # rows stand flush with the core's east edge, which leaves a corridor
-    # between the keep-out and the rows' west end: with the rows 40 um from
-    # the keep-out, multiply-accumulate units of the active-set unit placed
-    # under the upper row reached the rest of the unit only round the row's
-    # east end, since its channels were full.
+    # Lane banks beside the keep-out on its east: even lanes on the south edge
+    # pins up, odd lanes above the lanes pins down, lanes 0 and 1 at the west
+    # end. The rows move east only as far as the core needs.
     stride = snap_up(bank_width + CHANNEL, TRACK_X)
-    start = snap_down(x1 - 3 * stride - bank_width, TRACK_X)
+    start = min(snap_up(keep_x1 + CHANNEL, TRACK_X), snap_down(x1 - 3 * stride - bank_width, TRACK_X))
     for index in range(BANK_COUNT):
         x = start + (index // 2) * stride
         if index % 2 == 0:

@@ -82,7 +82,7 @@ trial-t2,0536671,2730x1950,"make signoff NUM_CORES=12 in a work tree of the head
 placement-e1,bb8fbcb,2730x1950,"placement of the head with four timing-driven passes in global placement (reweights at overflow 79 64 49 35 25 19, net weight up to 5; four threads), ideal clocks: worse; not taken",-1.92,-372.2,,,,,,,,,wfile_paths.rst
 placement-e2,ed0108e,2730x1950,"placement with the endmember SRAMs at the west edge (four threads), ideal clocks: W file's worst -0.25 ns, 77 violating endpoints (release run 206); taken",-0.56,-20.2,,,,,,,,,wfile_paths.rst
 placement-e3,ed0108e,2730x1950,"placement with the endmember SRAMs at the west edge and e1's timing-driven passes (four threads), ideal clocks: count_mantissa -2.66 ns; not taken",-2.66,-45.6,,,,,,,,,wfile_paths.rst
-placement-e4,b12f8c3,2730x1950,"both lane bank rows flush with the core's east edge (two threads for placement), ideal clocks: 20 violating endpoints, 19 in the W file; tree step -0.33 ns (three threads); global route no overflow, 29.36%; estimate after the repair before detailed routing -1.52 ns, -309.6 ns TNS, 855 endpoints, hold -0.14 ns (release run at ed0108e -1.78, -702.7, 1,421, -0.48); taken",-0.24,-2.0,,,,0,,,,,wfile_paths.rst
+placement-e4,b12f8c3,2730x1950,"both lane bank rows flush with the core's east edge (two threads for placement), ideal clocks: 20 violating endpoints, 19 in the W file; tree step -0.33 ns (three threads); global route no overflow, 29.36%; estimate after the repair before detailed routing -1.52 ns, -309.6 ns TNS, 855 endpoints, hold -0.14 ns (release run at ed0108e -1.78, -702.7, 1,421, -0.48); taken at 6504055, taken out again since the release run at ed0108e met timing",-0.24,-2.0,,,,0,,,,,wfile_paths.rst
 placement-e5,b12f8c3,2730x1950,"channels between the lane banks 100 um (two threads), ideal clocks: worse; not taken",-0.83,-114.8,,,,,,,,,wfile_paths.rst
 placement-e6,b12f8c3,2730x1950,"e4's floorplan with the projection array in an exclusive fence (three threads): detailed placement failed with DPL-0036, 388 cells not placed; not taken",,,,,,,,,,,wfile_paths.rst
 placement-e7,6504055,2730x1950,"e4's floorplan with a placement blockage at 30% density under the upper lane bank row (three threads), ideal clocks: W file -0.05 ns, but lane 1's bank inputs -1.30 ns; not taken",-1.30,-4.35,,,,,,,,,wfile_paths.rst

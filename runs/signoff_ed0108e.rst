@@ -1,16 +1,16 @@
-Release run at ed0108e: setup 0.36 ns short after the ECO
-=========================================================
+Release run at ed0108e
+======================
 
 ``make signoff NUM_CORES=12`` in a new clone of ed0108e beside the locked
 limits, with an empty build folder, started at 08:28 UTC. It is the
 second layout of the three RTL mends, and the first with the endmember
 SRAMs at the west edge (ed0108e, ``runs/wfile_paths.rst``). The base flow
 routed clean, the tree step met setup on the placement estimate, and the
-ECO took setup on sign-off's extraction of the routed base from -1.47 to
--0.36 ns, where its repair stopped: the paths that are left run from
-multiply-accumulate units placed south of the upper lane bank row round
-the row's east end. Nothing of this run is signed off. The checkout was
-not moved during the run.
+ECO took setup on sign-off's extraction of the routed base from -1.47 ns
+to -0.36 ns on its own estimate, where its repair stopped. Once the
+changed nets were routed, sign-off's extraction of the ECO database read
+setup +0.026 ns and hold +0.016 ns at worst, and the electrical round
+found nothing to mend. The checkout was not moved during the run.
 
 Base flow
 ---------
@@ -120,8 +120,62 @@ Trial e4 (``runs/wfile_paths.rst``) moves both bank rows to the core's
 east edge, which opens a corridor of 430 um between the keep-out and the
 upper row.
 
+The ECO took 1 h 21 min (10:44 to 12:05 UTC), most of it in the setup
+repair and in three rounds of antenna repair and routing; its antenna
+margin step gave 65 nets 71 diodes, and no antenna violation was left.
+
+Electrical round
+----------------
+
+Sign-off's extraction of the ECO database (``--only parasitics``, which
+also runs sign-off's timing), worst slack over each mode's report::
+
+    mode     corner            setup      hold
+    func     slow_1p08V_125C   +0.0261    +0.0821
+    func     typ_1p20V_25C     +2.4727    +0.0671
+    func     fast_1p32V_m40C   +3.0070    +0.0163
+    shift    slow_1p08V_125C   +0.0260    +0.0974
+    shift    typ_1p20V_25C     +3.2321    +0.0705
+    shift    fast_1p32V_m40C   +3.7805    +0.0163
+    capture  slow_1p08V_125C   +0.0260    +0.0974
+    capture  typ_1p20V_25C     +3.2321    +0.0705
+    capture  fast_1p32V_m40C   +3.7805    +0.0163
+
+The round's own session (both corners loaded) read::
+
+    worst slack max 0.03
+    worst slack min -0.02
+    electrical: 0 pins over the slew or capacitance limit on the extraction
+    electrical: 0 drivers sized up, 0 nets buffered
+    electrical: 0 nets to route again
+
+The -0.02 ns of hold is that session's reading with both corners loaded,
+where a divided clock takes the slow corner's latency up to its divider
+at the fast corner too; sign-off's timing, one corner at a time, read
++0.016 ns at worst.
+
+So the ECO's -0.36 ns was its own estimate of the nets that it changed
+(the Steiner estimate scaled by 1.5 at the slow corner), and the routed
+nets came out faster.
+
+Project checks beside sign-off
+------------------------------
+
+On the electrical round's database, as ``make signoff`` runs them beside
+the sign-off command::
+
+    holdbuf: PASS  hold buffers 0.41% of standard-cell area: 491 cells, 7410 of 1788848 um2
+    layout-check: OPEN: utilization  51.84% (cells 1788848 um2, macros 860648 um2,
+                  core less keep-out 5111022 um2) against 53.0% within 1.0 point
+    scan-sim: chains PASS (16 chains of 663 to 664 flops); stitched and
+              swapped-flop runs passed, the rest still running
+    wells: PASS  n-well and buried-layer rules: no marker on the final GDS
+
+Utilization stays under the row in ``signoff/pending``; every other line
+of the layout check passed.
+
 Not done
 --------
 
-- This record is written while the run goes on; the electrical round and
-  sign-off had not ended when it was committed.
+- This record is written while the run goes on: sign-off and the checks
+  after it (skew and shift IR) had not ended when it was committed.

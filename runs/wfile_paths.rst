@@ -277,8 +277,11 @@ the upper row free of cells:
 
 Neither is taken.
 
-The layout picture of e4's placement is ``runs/trial_e4.png``. Taken at
-6504055: e4's floorplan, judged at global route. e4 has not been routed.
+The layout picture of e4's placement is ``runs/trial_e4.png``. e4's floorplan was taken at 6504055, judged at global route, and taken
+out again when sign-off's extraction of the release run at ed0108e read
+setup +0.026 ns and hold +0.016 ns after the ECO
+(``runs/signoff_ed0108e.rst``): the run met timing without it. e4 has not
+been routed.
 
 Not done
 --------

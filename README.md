@@ -37,8 +37,8 @@ of which has been through a whole `make signoff`:
   changed since 8e80a8c), with a tap rule added at 0565462, the ECO's
   test-mode hold step reading `func` setup since 556d7ff, and slew and
   capacitance repaired on the global routes before detailed routing since
-  fdf01d0, the endmember SRAMs at the west edge of the core since
-  ed0108e, and the lane bank rows at its east edge since 6504055;
+  fdf01d0, and the endmember SRAMs at the west edge of the core since
+  ed0108e;
 - three RTL mends: the active-set unit keeps sum-to-one on ill-conditioned
   models and bright pixels (a Euclidean sum-to-one where 1^T s has
   drifted, and an exact output sum by the packer's fill; Unmixing,
@@ -76,7 +76,11 @@ the placement estimate), it routed clean, and the ECO took setup on
 sign-off's extraction of the routed base from -1.47 to -0.36 ns (hold
 +0.08 ns), where its repair stopped on paths that run round the east end
 of the upper lane bank row from multiply-accumulate units placed south of
-it. Its electrical round and sign-off had not ended when this was
+it. That figure is the ECO's own estimate; once its changed nets were
+routed, sign-off's extraction of the ECO database read setup +0.026 ns
+and hold +0.016 ns at worst over the three modes and corners (sign-off's
+timing in the electrical round's extraction run), and the electrical round
+found nothing to mend. Sign-off of that run had not ended when this was
 written. Sign-off's equiv, size,
 structure and rtl checks passed on the release run's routed netlist (size:
 95,524 logic cells of at most 96,000); its function checks (lock, design,
@@ -211,26 +215,18 @@ ran beside the session's other runs, at ten threads.
 
 What is open, in order of work:
 
-- The layout and sign-off of the three RTL mends with release 1.2's
-  clock structure. What misses is setup in the active-set unit. On the
-  floorplan before ed0108e the placement put the W file 1,000 um west of
-  the rest of the unit, north of the endmember SRAMs (-0.93 ns on the
-  placement, `runs/wfile_paths.rst`); with the SRAMs at the west edge
-  (ed0108e) the placement reads -0.56 ns and -20.2 ns TNS, and the release
-  run at ed0108e ended its ECO at -0.36 ns (`runs/signoff_ed0108e.rst`).
-  What is left is the units whose cells sit in the band between the lanes
-  and the upper lane bank row: their nets to the rest of the unit go round
-  the row's east end, since its 40 um channels are full. The head puts
-  both bank rows at the core's east edge, which leaves a corridor of 430
-  um between the keep-out and the upper row (trial e4,
-  `runs/wfile_paths.rst`): placement -0.24 ns and -2.0 ns TNS; at the tree
-  step -0.33 ns against the release run's +0.02 ns; on the global routes,
-  after the repair before detailed routing, -1.52 ns, -309.6 ns TNS and
-  855 endpoints against -1.78 ns, -702.7 ns and 1,421. e4 has not been
-  routed, and one unit still sits under the upper row. Next: `make signoff
-  NUM_CORES=12` from a clean checkout of the head at the start of a
-  session. The ECO's balance (738 buffers at ed0108e for a routed spread
-  of 0.62 ns) is still as it was.
+- The sign-off of the three RTL mends with release 1.2's clock
+  structure: the release run at ed0108e (`runs/signoff_ed0108e.rst`) was
+  in sign-off when this was written. Its margins are thin: setup +0.026
+  ns and hold +0.016 ns on sign-off's extraction of the ECO database. The
+  ECO's setup repair stopped 0.36 ns short on its own estimate, on paths
+  from multiply-accumulate units placed in the band between the lanes and
+  the upper lane bank row, whose nets go round the row's east end
+  (`runs/signoff_ed0108e.rst`); trial e4 (both bank rows at the core's
+  east edge, `runs/wfile_paths.rst`) improved those paths at global route,
+  and is not in the flow since the run met timing without it. The ECO's
+  balance (738 buffers at ed0108e for a routed spread of 0.62 ns) is
+  still as it was.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
