@@ -12,6 +12,13 @@ changed nets were routed, sign-off's extraction of the ECO database read
 setup +0.026 ns and hold +0.016 ns at worst, and the electrical round
 found nothing to mend. The checkout was not moved during the run.
 
+Sign-off (run ``signoff-14``) ended ``SIGNOFF FAIL``: 28 checks passed,
+among them setup (+0.026 ns), hold (+0.016 ns), electrical, clocks, DRC,
+LVS, antenna, IR and the bench, and one failed, ``equiv``. Run alone on
+the same database and files, ``equiv`` passed all six of its items
+(section Sign-off). The failure is listed in ``signoff/pending`` with a
+reason that starts with 'tool:'. The run is not signed off.
+
 Base flow
 ---------
 
@@ -174,8 +181,67 @@ the sign-off command::
 Utilization stays under the row in ``signoff/pending``; every other line
 of the layout check passed.
 
+Sign-off
+--------
+
+``signoff run ... --record`` beside the project checks, started at about
+12:57 UTC::
+
+    PASS  lock, design, size, structure, placement, crossings, antenna, drc,
+          bench (16 of 16), lvs (13 of 13), grid, coverage, power, gatesim
+          (24 of 24), macros, mutants, parasitics, electrical (28 of 28),
+          slack (51 of 51), corners, ir, rtl, routing, exceptions,
+          constrained, clocks (36 of 36), sdc (33 of 33), goals
+    FAIL  equiv        4 of 6 items passed, 3477 s
+            fail registers: 10178 of 10634 registers' next states differ from
+                 the synthesised netlist: u_apb.answered, u_apb.apb_irq, ...
+            fail macros: 13 of 2064 macro inputs differ from the synthesised
+                 netlist: u_proj.g_lane[7].u_lane.u_bank.u_macro/A_CLK, ...
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL emu_engine (not signed off): 28 passed; failed: equiv
+
+The ``equiv`` items that failed name every SRAM clock input but the two
+endmember SRAMs', and 10,178 registers, the APB registers on their own
+clock among them, while its ``clocks`` and ``resets`` items passed for all
+10,617 registers. ``signoff run signoff/emu_engine.toml -j 3 --only equiv
+-D work=build/flow -D variant=V`` in the same checkout, after the full
+run, gave::
+
+    variant      registers read   verdict
+    base         10,642           PASS  equiv 6 of 6 items, 96 s
+    eco          10,642           PASS  equiv 6 of 6 items, 102 s
+    electrical   10,642           PASS  equiv 6 of 6 items, 96 s
+
+The electrical run's exported final netlist (``layout/final.v``) is byte
+for byte the full run's, both read the same synthesized netlist
+(``base/1_2_yosys.v``, unchanged since 08:30 UTC), and the electrical and
+ECO variants' ``6_final.v`` are identical; only the full run read 10,634
+registers and found differences. Nothing in the design or the flow
+differs between the two readings, so the row in ``signoff/pending`` gives
+it as the tool's (``emu_engine:equiv``), with the run alone standing in.
+What in the full run made ``equiv`` read otherwise was not found: the
+command's own files were not audited.
+
+Figures of the full run (``runs/signoff.csv`` holds them as written by
+``--record``)::
+
+    setup slack, worst mode        +0.025963 ns (shift and capture), func +0.02611 ns
+    hold slack, worst mode         +0.016267 ns (fast corner)
+    clock latency, clock skew      2.971 ns, 0.500 ns
+    clock slew, port skew          63.6 ps, 0.193 ns
+    power, clock power             62.17 mW, 26.80 mW
+    IR drop                        0.3415% (4.098 mV)
+    router violations, DRC         0, 0
+    wire, vias                     6,876,778 um, 786,109
+    placed cells, cell area        124,451, 1,788,848 um2
+    logic cells, synthesized       95,524, 101,825
+    bench_pixel_cycles, steps      129, 38
+    lines, branches                99.58%, 97.32%
+    mutants, control mutants       93.3%, 85.0%
+
 Not done
 --------
 
-- This record is written while the run goes on: sign-off and the checks
-  after it (skew and shift IR) had not ended when it was committed.
+- The skew and shift IR checks after sign-off were still running when
+  this record was committed.
+- What made ``equiv`` fail inside the full run.

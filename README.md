@@ -29,8 +29,21 @@ skew and shift IR after it on its parasitics, and make exited without
 error. The checkout was not moved during the run. The table below gives
 that run's figures.
 
-The head is not signed off. It differs from 2982301 in three ways, none
-of which has been through a whole `make signoff`:
+The head is not signed off. Its layout, commit ed0108e, went through
+`make signoff NUM_CORES=12` from a clean checkout (run `signoff-14`,
+record `runs/signoff_ed0108e.rst`, final layout picture
+`runs/signoff_ed0108e_final.png`): sign-off ended `SIGNOFF FAIL` with 28
+checks passed, setup +0.026 ns and hold +0.016 ns among them, and one
+failed, `equiv` (10,178 of 10,634 registers' next states and 13 SRAM
+clock inputs reported as differing from the synthesized netlist). Run
+alone on the same database and files (`signoff run --only equiv`), the
+same check read 10,642 registers and passed all six items, for the base,
+ECO and electrical databases alike; the exported final netlist is byte for
+byte the full run's. That item stands in `signoff/pending` with a 'tool:'
+reason, the run alone standing in, and the run is not signed off. The
+hold-buffer, wells and chain checks passed beside sign-off, and the layout
+check failed on utilization alone (51.84%, pending). The head differs from
+2982301 in these ways:
 
 - release 1.2's clock structure (the regional tree, the test-mode clock
   constraints, the pre- and post-CTS hooks and the ECO among 27 files
@@ -78,10 +91,8 @@ sign-off's extraction of the routed base from -1.47 to -0.36 ns (hold
 of the upper lane bank row from multiply-accumulate units placed south of
 it. That figure is the ECO's own estimate; once its changed nets were
 routed, sign-off's extraction of the ECO database read setup +0.026 ns
-and hold +0.016 ns at worst over the three modes and corners (sign-off's
-timing in the electrical round's extraction run), and the electrical round
-found nothing to mend. Sign-off of that run had not ended when this was
-written. Sign-off's equiv, size,
+and hold +0.016 ns at worst over the three modes and corners, the
+electrical round found nothing to mend, and sign-off read the same. Sign-off's equiv, size,
 structure and rtl checks passed on the release run's routed netlist (size:
 95,524 logic cells of at most 96,000); its function checks (lock, design,
 bench, coverage, mutants) passed at b08e678 on the RTL of release 1.1, and
@@ -216,17 +227,20 @@ ran beside the session's other runs, at ten threads.
 What is open, in order of work:
 
 - The sign-off of the three RTL mends with release 1.2's clock
-  structure: the release run at ed0108e (`runs/signoff_ed0108e.rst`) was
-  in sign-off when this was written. Its margins are thin: setup +0.026
-  ns and hold +0.016 ns on sign-off's extraction of the ECO database. The
+  structure: run `signoff-14` at ed0108e passed every check but `equiv`,
+  which failed inside the full run and passed alone on the same files
+  (`runs/signoff_ed0108e.rst`, `signoff/pending`). Next: a `make signoff
+  NUM_CORES=12` from a clean checkout at the start of a session, to see
+  whether `equiv` fails there again; what made it fail was not found. The
+  skew and shift IR checks after sign-off had not ended when this was
+  written. Margins are thin: setup +0.026 ns and hold +0.016 ns. The
   ECO's setup repair stopped 0.36 ns short on its own estimate, on paths
   from multiply-accumulate units placed in the band between the lanes and
-  the upper lane bank row, whose nets go round the row's east end
-  (`runs/signoff_ed0108e.rst`); trial e4 (both bank rows at the core's
-  east edge, `runs/wfile_paths.rst`) improved those paths at global route,
-  and is not in the flow since the run met timing without it. The ECO's
-  balance (738 buffers at ed0108e for a routed spread of 0.62 ns) is
-  still as it was.
+  the upper lane bank row, whose nets go round the row's east end; trial
+  e4 (both bank rows at the core's east edge, `runs/wfile_paths.rst`)
+  improved those paths at global route, and is not in the flow since the
+  run met timing without it. The ECO's balance (738 buffers at ed0108e
+  for a routed spread of 0.62 ns) is still as it was.
 - Accuracy outside the workload (Unmixing, Error budget). On
   ill-conditioned models (condition 147 to 800 at P = 9 to 16) the pixels
   that lost sum-to-one now sum to one, but their abundances stay far from
@@ -242,8 +256,9 @@ What is open, in order of work:
   (s1: mean arrival 3.630 ns; s2u: routed spread 0.70 ns; o1, 2,709 x
   1,935 um: 0.79 ns at global route, `runs/clock_structure_flow.rst`), so
   the flow keeps release 1.1's outline. With the mends' packer fill the
-  routed base of the release run at 2edad46 read 51.78% before its ECO;
-  no ECO of the mends has finished.
+  routed base of the release run at 2edad46 read 51.78% before its ECO,
+  and run `signoff-14` at ed0108e 51.84% after its ECO and electrical
+  round.
 - An SRAM's clock pin and its capture registers are not put on one leaf by
   the structure script, as the plan's SRAM read margin assumes; on c8's
   extraction the pixel buffer's pins are 0.209 ns and lane 1's bank 0.292
