@@ -239,9 +239,22 @@ Figures of the full run (``runs/signoff.csv`` holds them as written by
     lines, branches                99.58%, 97.32%
     mutants, control mutants       93.3%, 85.0%
 
+Checks after sign-off
+---------------------
+
+On sign-off's parasitics, as ``make signoff`` runs them::
+
+    skew: PASS   func clk spread 0.525 ns slow, 0.421 typ, 0.350 fast over 10,478 sinks;
+                 shift groups 0.383 to 0.490 ns slow, 0.172 to 0.344 ns fast
+    shift_ir: PASS  VDD 17.29 mV, 1.440% at the script's 142.00 mW (1.800% at 1.25 times),
+                    VSS 16.90 mV, 1.409% (1.761%)
+
+The skew check also reports 20 SRAM clock pins whose spread to their
+capture registers is over 0.2 ns at one corner or mode (review finding
+CS-2; it reports them without failing). ``make`` ended with exit status 2
+at 14:26:46 UTC, after 5 h 59 min, since sign-off failed.
+
 Not done
 --------
 
-- The skew and shift IR checks after sign-off were still running when
-  this record was committed.
 - What made ``equiv`` fail inside the full run.

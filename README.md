@@ -41,8 +41,10 @@ same check read 10,642 registers and passed all six items, for the base,
 ECO and electrical databases alike; the exported final netlist is byte for
 byte the full run's. That item stands in `signoff/pending` with a 'tool:'
 reason, the run alone standing in, and the run is not signed off. The
-hold-buffer, wells and chain checks passed beside sign-off, and the layout
-check failed on utilization alone (51.84%, pending). The head differs from
+hold-buffer, wells and chain checks passed beside sign-off, the layout
+check failed on utilization alone (51.84%, pending), and the skew check
+(clk 0.525 ns slow) and shift IR (VDD 1.440%) passed after it; `make`
+took 5 h 59 min. The head differs from
 2982301 in these ways:
 
 - release 1.2's clock structure (the regional tree, the test-mode clock
@@ -231,9 +233,8 @@ What is open, in order of work:
   which failed inside the full run and passed alone on the same files
   (`runs/signoff_ed0108e.rst`, `signoff/pending`). Next: a `make signoff
   NUM_CORES=12` from a clean checkout at the start of a session, to see
-  whether `equiv` fails there again; what made it fail was not found. The
-  skew and shift IR checks after sign-off had not ended when this was
-  written. Margins are thin: setup +0.026 ns and hold +0.016 ns. The
+  whether `equiv` fails there again; what made it fail was not found.
+  Margins are thin: setup +0.026 ns and hold +0.016 ns. The
   ECO's setup repair stopped 0.36 ns short on its own estimate, on paths
   from multiply-accumulate units placed in the band between the lanes and
   the upper lane bank row, whose nets go round the row's east end; trial
