@@ -87,3 +87,5 @@ placement-e5,b12f8c3,2730x1950,"channels between the lane banks 100 um (two thre
 placement-e6,b12f8c3,2730x1950,"e4's floorplan with the projection array in an exclusive fence (three threads): detailed placement failed with DPL-0036, 388 cells not placed; not taken",,,,,,,,,,,wfile_paths.rst
 placement-e7,6504055,2730x1950,"e4's floorplan with a placement blockage at 30% density under the upper lane bank row (three threads), ideal clocks: W file -0.05 ns, but lane 1's bank inputs -1.30 ns; not taken",-1.30,-4.35,,,,,,,,,wfile_paths.rst
 placement-e8,6504055,2730x1950,"e4's floorplan with a hard placement blockage 60 um clear of the upper lane bank row (three threads), ideal clocks: W file worst; not taken",-0.69,-7.52,,,,,,,,,wfile_paths.rst
+signoff-14,ed0108e,2730x1950,"make signoff NUM_CORES=12 from a clean checkout; SIGNOFF FAIL with 28 checks passed and equiv failed inside the full run (10,178 of 10,634 registers reported as differing), while equiv alone on the same files passed; project checks passed but for utilization (pending)",0.0261,0,0.0260,0.0260,0.0163,0,0,124451,1788848,51.84,signoff_ed0108e.rst
+signoff-15,ed0108e,2730x1950,"signoff run -j 3 --record on signoff-14's electrical database from a clone of 696bcd0 (same build inputs): SIGNOFF PASS, 29 checks passed, equiv proved 10,642 registers; project checks as on signoff-14",0.0261,0,0.0260,0.0260,0.0163,0,0,124451,1788848,51.84,signoff_ed0108e.rst

@@ -254,7 +254,39 @@ capture registers is over 0.2 ns at one corner or mode (review finding
 CS-2; it reports them without failing). ``make`` ended with exit status 2
 at 14:26:46 UTC, after 5 h 59 min, since sign-off failed.
 
+Sign-off again on the same database (run signoff-15)
+----------------------------------------------------
+
+``signoff run signoff/emu_engine.toml -j 3 -D work=build/flow -D
+variant=electrical --record`` in a new clone of 696bcd0, whose build
+inputs are ed0108e's (only run records, the README and ``signoff/pending``
+changed between them), with its build folder linked to this run's, so
+that it read this run's databases and files unchanged. It started at 15:09
+UTC on 2026-12-27, beside the release run at 696bcd0 (12 threads) and
+without the project checks beside it, and took 2 h 49 min::
+
+    PASS  lock, design, size, structure, lvs, drc, equiv, bench (16 of 16),
+          crossings, coverage, placement, antenna, grid, parasitics,
+          electrical (28 of 28), slack (51 of 51), corners, power,
+          constrained, clocks (36 of 36), exceptions, sdc (33 of 33), ir,
+          macros, routing, gatesim (24 of 24), rtl, mutants, goals
+    PASS  equiv        6 of 6 items passed, 4766 s
+            registers: 10642 of 10642 registers' next states proved equal
+                       to the synthesised netlist
+            macros: 2064 of 2064 macro inputs proved equal to the
+                    synthesised netlist
+            note: nothing fails under the pending row emu_engine:equiv in
+                  signoff 1.6d: remove the row if its fault is mended
+    SIGNOFF PASS emu_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure that ``--record`` wrote equals this run's, so
+``runs/signoff.csv`` did not change. The command's version was 1.6d in
+both runs. The two runs differ in their thread count (12 and 3) and in
+what ran beside them (the project checks, or the release run's flow); which
+of these made ``equiv`` read 10,634 registers in the full run of
+signoff-14 is not known.
+
 Not done
 --------
 
-- What made ``equiv`` fail inside the full run.
+- What made ``equiv`` fail inside the full run of signoff-14.
