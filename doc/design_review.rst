@@ -363,10 +363,14 @@ not run in the review.
        their capture registers at global route, behind a tap that stood
        across the lane bank row from its branch; with the tap beside its
        branch (trial t1) every SRAM pin was within 0.2 ns on that reading,
-       not yet routed in detail.
+       not yet routed in detail. In release 1.2 (run signoff-16) the skew
+       check on sign-off's parasitics reports 20 readings over its modes
+       and corners of an SRAM pin 0.213 to 0.318 ns from its capture
+       registers, and every SRAM read path meets setup at the slow corner.
      - Routed timing of every SRAM read path at the slow corner in the
-       release run; the SRAM figure of the skew check on its parasitics;
-       the skew check at global route of t1 (``runs/tap_placement.rst``).
+       release run (signoff-16: setup +0.026 ns at worst over all paths);
+       the SRAM figure of the skew check on its parasitics; the skew check
+       at global route of t1 (``runs/tap_placement.rst``).
    * - CS-3
      - Regions and leaf points used the macro's centre, up to 96 um from
        its clock pin, so ``u_endm[0]`` and ``u_endm[1]`` hung on the tree

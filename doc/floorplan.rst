@@ -324,7 +324,9 @@ Sign-off read 5.011 ns of latency and 43.54 mW of clock power on release
 times its tree step's clock power at default activity. The same ratios
 predicted about 3.4 ns and 30 mW for the regional tree. On release 1.1's
 RTL the flow's rehearsal reh measured 3.199 ns and 26.84 mW
-(``runs/signoff_rehearsal_db0c127.rst``). Of the tree step's 4,144
+(``runs/signoff_rehearsal_db0c127.rst``), and release 1.2, with the RTL
+mends and the endmember SRAMs at the west edge, 2.971 ns and 26.80 mW
+(run signoff-16, ``runs/signoff_696bcd0.rst``). Of the tree step's 4,144
 buffers, 1,580 are the balance's chains, which is where power can still be
 saved.
 
@@ -422,3 +424,7 @@ at 1.25 times), with 0.03 points of margin on VDD. That figure comes from
 SPEF, because the shift IR check inside that run's ``make signoff`` read
 the flow's own SPEF and stopped without a figure (record Run signoff-12:
 the whole flow from a clean checkout, one capacitance miss left).
+On release 1.2 (run signoff-16) unmixing drops VDD 0.319% and VSS 0.342%
+in sign-off at 62.17 mW, and scan shift VDD 1.440% and VSS 1.409% at its
+own power of 142.00 mW (1.800% and 1.761% at 1.25 times), from the shift
+IR check inside that run's ``make signoff``.

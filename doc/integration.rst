@@ -8,10 +8,10 @@ and temperature monitor. The block uses no layer above TopMetal1, so the
 chip's TopMetal2 can run anywhere over it. The outline is 1.4:1, 2,730 x
 1,950 um, sized from the standard-cell area measured on the routed database
 of run signoff-1 (Floorplan, section Outline), and it is a locked target
-since RTL freeze. Release 1.1 (commit 2982301, run signoff-13) is signed
+since RTL freeze. Release 1.2 (commit 696bcd0, run signoff-16) is signed
 off: its ``make signoff`` from a clean checkout ended ``SIGNOFF PASS``, and
-the project's own checks passed on the same database (README, section
-Status).
+the project's own checks passed on the same database but the layout
+check's utilization, which stays open (README, section Status).
 
 Hand-off views
 --------------
@@ -30,9 +30,9 @@ that round, and its views are of the variant ``eco``.
 Each OpenROAD session loads one corner on one thread, so four of them run
 side by side, and the scan shift IR session takes four threads of its own.
 Sessions with several corners loaded would give the fast views
-the slow corner's clock-to-output. In the views of release 1.1 (run
-signoff-13) the first entry of the ``m_axis_tvalid`` clock-to-output table
-reads 2.368, 3.452 and 5.418 ns at the fast, typical and slow corners, so
+the slow corner's clock-to-output. In the views of release 1.2 (run
+signoff-16) the first entry of the ``m_axis_tvalid`` clock-to-output table
+reads 1.595, 2.320 and 3.594 ns at the fast, typical and slow corners, so
 each model carries its own corner's delays. The last step, ``flow/views/check.py``,
 reads every view again and writes ``views.txt`` with one PASS or FAIL line
 per view. The target fails when a view is missing or empty, when a view is of
@@ -178,47 +178,48 @@ records.
 What was run
 ~~~~~~~~~~~~
 
-The views of release 1.1 were built from the final (electrical) database
-of run signoff-13 (commit 2982301) and its sign-off output, by ``make -j4
+The views of release 1.2 were built from the final (electrical) database
+of run signoff-16 (commit 696bcd0) and its sign-off output, by ``make -j4
 views NUM_CORES=1 FLOW_VARIANT=electrical SIGNOFF_OUT=build/signoff/full``
-in the checkout of that run, in about 35 minutes beside the run's skew and
-shift IR checks. ``views.txt`` read ``views: PASS``
-with these lines (shortened):
+in the checkout of that run, in 17 minutes beside the run's skew and shift
+IR checks. The target exited 0, and ``views.txt`` held 25
+lines, each PASS (shortened):
 
 ================================  ==========================================
 view                              result
 ================================  ==========================================
 sign-off run                      sign-off 1.6d read this database (SHA-256
                                   among its inputs), verdict PASS
-GDS                               784,212 cells placed as in the database,
+GDS                               794,212 cells placed as in the database,
                                   4 SRAM masters with their layout
-netlist                           120,954 instances as in the database
+netlist                           123,755 instances as in the database
                                   (physical-only cells aside)
-scan chains                       16 chains, 642 to 643 flops, 3 lockup
-                                  latches, all 10,273 scan flops
+scan chains                       16 chains, 663 to 664 flops, 3 lockup
+                                  latches, all 10,613 scan flops
 LEF                               2,730 x 1,950 um, 193 pins
 pins and keep-out                 191 signal pins, 5 taps per rail,
                                   keep-out (967.0, 557.5) to (1,217.0,
                                   807.5) um on Metal1 to Metal5
-IR, unmixing                      78.95 mW; at 1.25 times VDD 0.512%,
-                                  VSS 0.636% (limit 2%)
-IR, scan shift                    145.00 mW; at 1.25 times VDD 1.966%,
-                                  VSS 1.825% (limit 2%)
-timing ``func`` slow, fast        setup +0.086 / +2.693 ns, hold +0.096 /
-                                  +0.028 ns
-timing ``shift`` slow, fast       setup +0.085 / +3.631 ns, hold +0.096 /
-                                  +0.028 ns
-timing ``capture`` slow, fast     setup +0.085 / +3.631 ns, hold +0.096 /
-                                  +0.028 ns
+IR, unmixing                      62.17 mW; at 1.25 times VDD 0.399%,
+                                  VSS 0.427% (limit 2%)
+IR, scan shift                    142.00 mW; at 1.25 times VDD 1.800%,
+                                  VSS 1.761% (limit 2%)
+timing ``func`` slow, fast        setup +0.026 / +3.007 ns, hold +0.082 /
+                                  +0.016 ns
+timing ``shift`` slow, fast       setup +0.026 / +3.781 ns, hold +0.097 /
+                                  +0.016 ns
+timing ``capture`` slow, fast     setup +0.026 / +3.781 ns, hold +0.097 /
+                                  +0.016 ns
 Liberty, SPEF                     slow, typical and fast; 240 timing groups
-                                  each; 120,600 nets in each SPEF, as many
+                                  each; 124,207 nets in each SPEF, as many
                                   as the database routes
 SDC                               ``func``, ``shift``, ``capture``
 ================================  ==========================================
 
-The timing figures agree with sign-off's (setup +0.0854 ns, hold +0.0280
-ns). The views of release 1.0 (run signoff-12, the ECO database before the
-electrical round) read the same figures in every line but the verdict,
+The timing figures agree with sign-off's (setup +0.0260 ns, hold +0.0163
+ns). The views of release 1.1 (run signoff-13, commit 2982301) passed the
+same checks. The views of release 1.0 (run signoff-12, the ECO database before the
+electrical round) read the same figures as release 1.1's in every line but the verdict,
 since the round changed one driver and four nets.
 
 Before that, the same target was run on the ECO database of run signoff-10
@@ -330,11 +331,10 @@ unmixing and scan shift with random fill. Sign-off holds the unmixing workload
 to 1.6% at its own power, and ``make shift-ir`` holds scan shift to the
 same. The chip must hold the drop from its pads to the taps within what is
 left of its own budget, at the tap currents of the block's IR report. On the
-routed database of release 1.1 (run signoff-13) scan shift with random fill
-is the heavier workload (145.0 mW against 78.95 mW for unmixing), with a
-drop of VDD 1.573% and VSS 1.460% at its own power (1.966% and 1.825% at
-1.25 times); VDD keeps 0.03 points of margin. The tap currents are in its IR
-report.
+routed database of release 1.2 (run signoff-16) scan shift with random fill
+is the heavier workload (142.0 mW against 62.17 mW for unmixing), with a
+drop of VDD 1.440% and VSS 1.409% at its own power (1.800% and 1.761% at
+1.25 times). The tap currents are in its IR report.
 
 Clocks and resets
 -----------------

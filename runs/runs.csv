@@ -89,3 +89,4 @@ placement-e7,6504055,2730x1950,"e4's floorplan with a placement blockage at 30% 
 placement-e8,6504055,2730x1950,"e4's floorplan with a hard placement blockage 60 um clear of the upper lane bank row (three threads), ideal clocks: W file worst; not taken",-0.69,-7.52,,,,,,,,,wfile_paths.rst
 signoff-14,ed0108e,2730x1950,"make signoff NUM_CORES=12 from a clean checkout; SIGNOFF FAIL with 28 checks passed and equiv failed inside the full run (10,178 of 10,634 registers reported as differing), while equiv alone on the same files passed; project checks passed but for utilization (pending)",0.0261,0,0.0260,0.0260,0.0163,0,0,124451,1788848,51.84,signoff_ed0108e.rst
 signoff-15,ed0108e,2730x1950,"signoff run -j 3 --record on signoff-14's electrical database from a clone of 696bcd0 (same build inputs): SIGNOFF PASS, 29 checks passed, equiv proved 10,642 registers; project checks as on signoff-14",0.0261,0,0.0260,0.0260,0.0163,0,0,124451,1788848,51.84,signoff_ed0108e.rst
+signoff-16,696bcd0,2730x1950,"make signoff NUM_CORES=12 from a clean checkout (release 1.2), databases bit for bit signoff-14's; SIGNOFF PASS (29 checks passed, equiv proved 10,642 registers); every project check passes but the layout check's utilization (pending); make exit 0 after 3 h 54 min",0.0261,0,0.0260,0.0260,0.0163,0,0,124451,1788848,51.84,signoff_696bcd0.rst
