@@ -135,8 +135,35 @@ Layout picture
 ``runs/signoff_696bcd0.png``: the final (electrical) database, 123,741
 cells by unit (``flow/layout_image.tcl`` and ``flow/unit_cells.py``).
 
+Hand-off views
+--------------
+
+``make -j4 views NUM_CORES=1 FLOW_VARIANT=electrical
+SIGNOFF_OUT=build/signoff/full`` in the run's checkout, started at 18:55
+UTC beside the skew and shift IR checks, took 17 minutes and exited 0;
+``views.txt`` held 25 lines, each PASS (Integration notes, What was run).
+
+Strict antenna reading
+----------------------
+
+The stricter reading of the kit's antenna deck (a diode counts on a layer
+only if the partial net up to that layer holds it; made at run time from
+the kit's ``antenna.drc`` by the three substitutions of
+``runs/antenna_strict_2982301.rst``) on the electrical variant's
+``6_final.gds`` (SHA-256 ``7cd43104...``, the one among sign-off's
+inputs)::
+
+    klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=emu_engine \
+        -rd report=antenna_strict.lyrdb -rd threads=4
+
+It took 36 min 33 s on one core, evaluated every rule of the deck (31
+categories, Ant.a to Ant.i, Metal1 to TopMetal2 and Via1 to TopVia2), and
+wrote 0 markers, where release 1.1's GDS gave 28 (three gates). The kit's
+own deck was not run on this GDS. The report was written beside the GDS
+(the deck resolves a relative ``report`` path from the input's folder) and is kept outside
+the repository.
+
 Not done
 --------
 
 - Utilization stays open (``signoff/pending``).
-- The stricter reading of the kit's antenna deck was not run on this GDS.

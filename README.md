@@ -135,6 +135,12 @@ Closed, each with its run record:
   from that reading (`runs/spef_divider.rst`).
 - Shift IR: with the 42 rail stacks of the grid hook, the drop passes on a
   routed database (`runs/shift_ir_rail_stacks.rst`).
+- Antenna margin: the ECO's antenna margin step put 71 diodes on the 65
+  nets whose gate pins were over 90% of their ratio in release 1.2, and a
+  stricter reading of the kit's deck, in which a diode counts on a layer
+  only if the net up to that layer holds it, wrote 0 markers on its GDS,
+  against 28 on release 1.1's (`runs/signoff_696bcd0.rst`,
+  `runs/antenna_strict_2982301.rst`).
 
 ## Clock structure
 
@@ -211,13 +217,6 @@ What is open, in order of work:
   against its ceiling of 96,000 in release 1.2, so 476 cells are left.
 - The control unit's wait after the APB reset has no failing test; it is
   listed as a weakness in the test plan.
-- Antennas: sign-off's antenna check passes release 1.2, and the ECO's
-  antenna margin step put 71 diodes on the 65 nets whose gate pins were
-  over 90% of their ratio (signoff-16). The stricter reading of the kit's
-  deck, in which a diode counts on a layer only if the net up to that
-  layer holds it, found 28 markers on release 1.1
-  (`runs/antenna_strict_2982301.rst`); it has not been run on release
-  1.2's GDS.
 - CI time follows the machine's load: 1,260 s for 696bcd0 on the CI
   service, 2,944 s at 1ac7c9c locally on a loaded machine. The head's
   testbench runs take 45 to 51 s in all (sign-off advises 40 s, above which
