@@ -135,6 +135,22 @@ Layout picture
 ``runs/signoff_696bcd0.png``: the final (electrical) database, 123,741
 cells by unit (``flow/layout_image.tcl`` and ``flow/unit_cells.py``).
 
+Release bars
+------------
+
+``signoff run signoff/emu_engine.toml -j 12 --release -D work=build/flow
+-D variant=electrical`` on the same database, in the run's checkout moved
+to 787c1fc (documents and run records only since 696bcd0), started at
+19:43 UTC and took 52 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS emu_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars ``record`` compares the run's figures with
+``runs/signoff.csv`` and passed; every other check gave the verdict that
+it gave in signoff-16. Its note on DRC says that the kit's extra rules were
+not run, as in signoff-16.
+
 Hand-off views
 --------------
 
